@@ -1,0 +1,293 @@
+HOPAK-SQT interface
+===================
+
+HOPAK-SQT watches the four MAC receive ports for test frames, tracks the
+sequence numbers of 1,024 streams, and sends one verdict record for every
+test frame to the capture block. The host reads and clears per-stream state
+over AXI4-Lite. This document gives everything that can be seen at the ports
+and registers, so a testbench can be written from it alone.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` except the AXI4-Lite group, which is
+synchronous to ``axi_clk``. Resets are active low.
+
+================================  =====  ===  ==========  =========================================
+Port                              Width  Dir  Clock       Purpose
+================================  =====  ===  ==========  =========================================
+``clk``                           1      in               core clock, 103 MHz
+``rst_n``                         1      in   async       core reset
+``axi_clk``                       1      in               AXI4-Lite clock, ``clk`` divided by two
+``axi_rst_n``                     1      in   async       AXI4-Lite reset
+``macN_tdata`` (N = 0 to 3)       128    in   clk         receive data, byte lane L in bits 8L+7:8L
+``macN_tkeep``                    16     in   clk         byte lane valid
+``macN_tlast``                    1      in   clk         last beat of a frame
+``macN_tuser``                    1      in   clk         frame error, read on the last beat
+``macN_tvalid``                   1      in   clk         beat valid; there is no ready
+``tx_in_data``                    256    in   clk         transmit bus from the traffic generator
+``tx_out_data``                   256    out  clk         the same bus, two cycles later
+``verdict_data``                  48     out  clk         verdict record
+``verdict_valid``                 1      out  clk         one cycle for each verdict
+``s_axi_*``                       106    \    axi_clk     AXI4-Lite slave, 12-bit address, 32-bit data
+``scan_en``                       1      in               scan shift enable, 0 in functional use
+``scan_mode``                     1      in               scan mode, 0 in functional use
+``scan_in``                       8      in               scan chain inputs
+``scan_out``                      8      out              scan chain outputs
+================================  =====  ===  ==========  =========================================
+
+The AXI4-Lite group has ``awaddr``, ``awvalid``, ``awready``, ``wdata``,
+``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``, ``bready``,
+``araddr``, ``arvalid``, ``arready``, ``rdata``, ``rresp``, ``rvalid`` and
+``rready``, with no protection signals. The block has one parameter,
+``WINDOW_BITS`` (32, 64 or 96), which is 64 in the delivered design.
+
+Clocks
+------
+
+``clk`` runs at 103 MHz (9.71 ns). ``axi_clk`` runs at half that rate and is
+edge-aligned with it, so every rising edge of ``axi_clk`` falls on a rising
+edge of ``clk``. The two clocks are synchronous and no path between them is
+asynchronous.
+
+Test frames
+-----------
+
+A frame on a MAC port is the sequence of beats with ``tvalid`` high up to and
+including the beat with ``tlast``. ``tvalid`` may drop between beats of a
+frame. The byte in lane L of the frame's beat n has frame offset 16n + L.
+A lane whose ``tkeep`` bit is 0 holds no byte. Normal MAC traffic has every
+lane valid except at the end of the last beat.
+
+The test signature is ten bytes at frame offsets o to o+9:
+
+=========  =====  ==================================================
+Offset     Bytes  Content
+=========  =====  ==================================================
+o          4      magic, 0xD3 0xA5 0x6C 0x1E in this order
+o+4        2      stream ID, most significant byte first
+o+6        4      sequence number, most significant byte first
+=========  =====  ==================================================
+
+A frame carries a signature at o when the four magic bytes match, o is 0 to
+127, and all ten bytes lie in the frame with their ``tkeep`` bits set. A
+signature may straddle two beats. Only the lowest such o counts, and later
+matches in the same frame are ignored. A frame that ends inside a signature
+carries none at that offset. Frames without a signature are ignored
+altogether.
+
+Each signature becomes a record (port, stream ID, sequence number) on the
+cycle after its last byte is sampled. The record is classified whatever
+``tuser`` says later, because the verdict is due before the frame ends.
+
+Classification
+--------------
+
+Each stream below 1,024 has an expected sequence E, a seen bit, a fill
+count F and a window of W = ``WINDOW_BITS`` bits. Bit i of the window stands
+for sequence E-1-i. All arithmetic on sequences is modulo 2^32. After a
+sweep or a clear every word of the stream is zero, so the seen bit is 0.
+
+For a record with stream ID s and sequence S:
+
+================================  ==========  =============================================================
+Case                              Class       Effect
+================================  ==========  =============================================================
+s >= 1024                         UNKNOWN     no state changes; UNKNOWN_STREAMS counts it
+seen bit 0                        FIRST       E = S+1, window = 1, F = 1, seen = 1; IN_ORDER + 1
+d = S-E below 2^31                IN_ORDER    k = d+1 (see below); IN_ORDER + 1, LOSS + lost
+b = E-1-S below W, bit b set      DUPLICATE   no state changes; DUPLICATE + 1
+b = E-1-S below W, bit b clear    REORDERED   bit b is set; REORDERED + 1
+otherwise                         LATE        no state changes; LATE + 1
+================================  ==========  =============================================================
+
+A difference d of exactly 2^31 is behind, so that record is REORDERED,
+DUPLICATE or LATE by the rows below it.
+
+An in-order record moves the window by k = d+1 places: the new window is
+(window << k) | 1, cut to W bits, E becomes S+1, and F becomes min(F+k, W).
+Window bits at positions below F are sequences that have been due since the
+stream's first frame, and bits at F and above stand for sequences before the
+first frame. The number lost by this record is the number of zero bits i
+with i < F and i+k >= W, which leave the window now, plus k-W when k > W, for
+the skipped sequences that fall past the window at once. So a clean stream
+never counts a loss, and a gap is counted only when its sequences leave the
+window unseen. A record behind E sets its bit even beyond F, and F stays.
+
+For example, with W = 64 and a new stream, sequences 10, 11, 13 give FIRST,
+IN_ORDER and IN_ORDER, with E = 14 and sequence 12 at window bit 1. Sequence
+12 then gives REORDERED, a second 12 gives DUPLICATE, and 9 gives REORDERED
+(bit 4, beyond F = 4). If 12 had never come, it would be counted lost by the
+in-order record that moves it out of the window, with LOSS + 1.
+
+Counters wrap modulo 2^32 and the byte count modulo 2^64.
+
+Verdict record
+--------------
+
+Each record gives one verdict, with ``verdict_valid`` high for one cycle.
+
+============  =====================================================
+Bits          Field
+============  =====================================================
+47:45         class: 0 IN_ORDER, 1 FIRST, 2 DUPLICATE, 3 REORDERED,
+              4 LATE, 5 UNKNOWN
+44:43         port
+42:27         stream ID
+26:0          sequence number, bits 26:0
+============  =====================================================
+
+When no other record competes, ``verdict_valid`` is sampled high by the
+capture block 8 cycles after the edge that samples the beat completing the
+signature. The specification allows at most 11. Verdicts of one port leave
+in the order of their frames. Records of different ports are merged in the
+round-robin order below, and verdicts leave in the order in which they were
+classified, each one reflecting every earlier verdict of its stream.
+
+Throughput, FIFOs and arbitration
+---------------------------------
+
+The classify pipeline takes one record per cycle, which covers four ports
+sending back-to-back 64-byte frames at one beat a cycle. Each port has a
+record FIFO of four entries and a frame-end FIFO of four entries. A record
+that arrives while its FIFO holds four records and none leaves in that cycle
+is dropped and counted in the port's RECORD_DROPS; it gets no verdict. The
+same holds for frame ends and FRAME_END_DROPS, whose bytes are then not
+counted.
+
+The merge arbiter serves one record per cycle from the FIFO heads, taking
+the first port with a record in the order p+1, p+2, p+3, p, where p is the
+port served last (port 0 comes first after a reset). A record that meets an
+empty FIFO and wins arbitration goes through without delay. A host command
+enters a pipeline only in a cycle in which that pipeline has no record or
+frame end to serve.
+
+Byte counts and errored frames
+------------------------------
+
+At the last beat of a frame that carries a signature with a stream ID below
+1,024, the frame's length is added to the stream's byte count, provided
+``tuser`` is 0 on that beat. The length is the number of bytes with
+``tkeep`` set in the whole frame, held at 65,535 for longer frames. An
+errored frame (``tuser`` 1 on its last beat) that carries a signature is
+classified normally, adds no bytes and counts once in its port's
+ERRORED_FRAMES. Bytes are added at the frame's end, while its verdict comes
+early, so a stream's byte count can lag its frame counters by one frame for
+each port.
+
+AXI4-Lite registers
+-------------------
+
+The slave follows AXI4-Lite. It takes one write and one read at a time, and
+the two channels are independent. A write is accepted when both its address
+and its data are valid, so the master must not wait for ``awready`` before
+raising ``wvalid``. Byte strobes are ignored and every write writes the
+whole register. Address bits 1:0 are ignored. A response is OKAY (0) except
+as noted, and SLVERR (2) for an address outside the map and for a write to a
+read-only register. Reads of an unmapped address return 0.
+
+=======  ==================  ====  ============================================================
+Offset   Register            Type  Content
+=======  ==================  ====  ============================================================
+0x000    ID                  RO    0x5351_0000 plus ``WINDOW_BITS``
+0x004    STATUS              RO    bit 0 TRACKING, bit 1 BUSY
+0x008    COMMAND             RW    bits 1:0 kind, bits 25:16 stream; a write starts a command
+0x010    RESULT_EXPECTED     RO    expected sequence E
+0x014    RESULT_FLAGS        RO    bit 0 seen, bits 15:8 fill count F
+0x018    RESULT_WINDOW0      RO    window bits 31:0
+0x01C    RESULT_WINDOW1      RO    window bits 63:32
+0x020    RESULT_WINDOW2      RO    window bits 95:64 (0 below W = 96)
+0x024    RESULT_IN_ORDER     RO    in-order counter, FIRST included
+0x028    RESULT_LOSS         RO    loss counter
+0x02C    RESULT_DUPLICATE    RO    duplicate counter
+0x030    RESULT_REORDERED    RO    reordered counter
+0x034    RESULT_LATE         RO    late counter
+0x038    RESULT_BYTES_LOW    RO    byte count, bits 31:0
+0x03C    RESULT_BYTES_HIGH   RO    byte count, bits 63:32
+0x040    RECORD_DROPS n      RO    at 0x040 + 16n, records dropped on port n
+0x044    FRAME_END_DROPS n   RO    at 0x044 + 16n, frame ends dropped on port n
+0x048    ERRORED_FRAMES n    RO    at 0x048 + 16n, errored frames with a signature on port n
+0x080    UNKNOWN_STREAMS     RO    records with a stream ID of 1,024 or more
+=======  ==================  ====  ============================================================
+
+TRACKING is 1 once the core is out of reset and its initialization sweep has
+ended. BUSY is 1 from an accepted COMMAND write until that command has
+completed. The statistics registers (0x040 to 0x080) count from 0, wrap at
+2^32, and are cleared by a core reset and by the CLEAR_STATISTICS command.
+
+Commands
+--------
+
+=====  ==================  ===============================================================
+Kind   Command             Effect
+=====  ==================  ===============================================================
+0      READ                loads the stream's state and counters into RESULT_*
+1      CLEAR               sets every word of the stream to zero; RESULT_* keep their values
+2      READ_CLEAR          loads RESULT_* with the state that the clear replaces
+3      CLEAR_STATISTICS    clears the statistics registers; the stream field is ignored
+=====  ==================  ===============================================================
+
+A COMMAND write while BUSY is 1 is ignored and answered with SLVERR.
+Otherwise it is accepted, and the host polls STATUS until BUSY falls. The
+RESULT_* registers hold the last READ or READ_CLEAR until the next one, and
+are read as 0 after an AXI reset. A command waits while the core is in reset
+or sweeping, and runs once TRACKING is set.
+
+A stream command enters the classify pipeline and the byte pipeline in idle
+cycles of each. In each pipeline it sees every record that was classified
+before it and none after it, so a READ_CLEAR together with the counters read
+later always adds up to every record of the stream. A record that follows a
+CLEAR, however closely, sees a new stream and gets the class FIRST. The two
+pipelines take the command at different cycles, so the byte count can be
+split from the frame counters by frames in flight.
+
+Where requests meet
+-------------------
+
+==========================================  ==================================================================
+Case                                        Outcome
+==========================================  ==================================================================
+records of one stream at any spacing        classified in arbitration order, each on the state left by the one before
+records of one stream on several ports      the same, in the round-robin order
+records in the same cycle on several ports  round-robin order; at most one per cycle enters the pipeline
+a command and records of its stream         the command takes effect between two verdicts of the stream, as above
+SRAM read and write of one address          never seen outside; every operation reads the latest state
+STATUS read while a COMMAND write lands     BUSY may read 0 or 1; the order is free
+AXI read and write together                 served independently; a read of RESULT_* while a command runs returns the old value
+==========================================  ==================================================================
+
+Resets
+------
+
+``rst_n`` resets the core alone. While it is low and until tracking starts,
+no record, verdict or byte count is made, the FIFOs and pipelines are empty,
+and the statistics read 0. When it rises, the core runs a 1,024-cycle sweep
+that zeroes every stream, then sets TRACKING. Frames whose first beat
+arrives before TRACKING is set are ignored up to their ``tlast``. A frame in
+progress when the reset ended has ended before the sweep does, if it is
+shorter than 16 KB. A command pending during a core reset waits, and runs
+after the sweep. The AXI4-Lite slave goes on answering, and RESULT_* keep
+their values.
+
+``axi_rst_n`` resets the AXI4-Lite slave alone. While it is low and for two
+``axi_clk`` cycles after it rises, no ready or valid output is asserted. A
+transaction in progress is dropped without a response. A command in flight
+is either executed completely or not at all, and its result is lost. BUSY
+reads 0 after the reset, and a new command is accepted at once. Tracking
+goes on throughout.
+
+Neither reset touches the transmit pass-through.
+
+Transmit pass-through
+---------------------
+
+``tx_out_data`` repeats ``tx_in_data`` two ``clk`` cycles later. The two
+register stages have no reset, so the bus runs on through either reset.
+
+Scan
+----
+
+In functional use ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` 1
+the reset pins drive the registers directly, and with ``scan_en`` 1 the
+eight chains shift from ``scan_in`` to ``scan_out`` at 25 MHz. In the RTL
+the chains are not yet stitched and ``scan_out`` is 0.
