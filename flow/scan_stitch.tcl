@@ -1,0 +1,376 @@
+# Scan chains by location, the scan enable tree, and global placement again
+
+source $::env(FLOW_DIR)/setup.tcl
+load_stage 4_global_place
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains 8
+
+# clock root of each scan flop
+# The trace goes back through clock gates and buffers to a port. An inverter on the way
+# would make a falling-edge chain, which the plan has none of.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hops 0} {$hops < 32} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master] || [string match sg13g2_lgcp_* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      error "[$inst getName]: clock passes $master [$driver getName]"
+    }
+  }
+  error "[$inst getName]: no clock port found"
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders flops up the west half of their strip and down the east half, in bands 20 um tall
+# that alternate direction, so a chain starts and ends at the south edge.
+proc serpentine {flops} {
+  set xs [lsort -real [lmap inst $flops {lindex [location $inst] 0}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set up {}
+  set down {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    set band [expr {int($y / 20.0)}]
+    set across [expr {$band % 2 ? -$x : $x}]
+    if {$x < $middle} {
+      lappend up [list $band $across $inst]
+    } else {
+      lappend down [list $band [expr {-$across}] $inst]
+    }
+  }
+  set up [lsort -real -index 1 $up]
+  set up [lsort -integer -index 0 $up]
+  set down [lsort -real -index 1 $down]
+  set down [lsort -integer -decreasing -index 0 $down]
+  concat [lmap item $up {lindex $item 2}] [lmap item $down {lindex $item 2}]
+}
+
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  if {[$q getNet] eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan]
+    $q connect $net
+  }
+  return [$q getNet]
+}
+
+# scan flops by clock
+set core_flops {}
+set host_flops {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    continue
+  }
+  switch [clock_root $inst] {
+    clk { lappend core_flops $inst }
+    axi_clk { lappend host_flops $inst }
+    default { error "[$inst getName] is clocked from [clock_root $inst]" }
+  }
+}
+set total [expr {[llength $core_flops] + [llength $host_flops]}]
+puts "scan flops: [llength $core_flops] on clk, [llength $host_flops] on axi_clk"
+
+# strips of equal count from west to east
+# The axi_clk flops form the tail of the chain whose strip holds their centre, behind a
+# lockup latch, and that chain takes fewer clk flops to keep the chains even.
+set length [expr {int(ceil(double($total) / $chains))}]
+set all_x [lsort -real [lmap inst [concat $core_flops $host_flops] {lindex [location $inst] 0}]]
+set host_chain 0
+if {[llength $host_flops]} {
+  set host_x [expr {[tcl::mathop::+ {*}[lmap inst $host_flops {lindex [location $inst] 0}]] / [llength $host_flops]}]
+  for {set chain 1} {$chain < $chains} {incr chain} {
+    if {$host_x >= [lindex $all_x [expr {$chain * $length}]]} {
+      set host_chain $chain
+    }
+  }
+}
+set by_x [lsort -real -index 0 [lmap inst $core_flops {list [lindex [location $inst] 0] $inst}]]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set count [expr {$chain == $host_chain ? $length - [llength $host_flops] : $length}]
+  set count [expr {max(1, min($count, [llength $by_x] - $start - ($chains - 1 - $chain)))}]
+  if {$chain == $chains - 1} {
+    set count [expr {[llength $by_x] - $start}]
+  }
+  set order($chain) [serpentine [lmap item [lrange $by_x $start [expr {$start + $count - 1}]] {lindex $item 1}]]
+  set start [expr {$start + $count}]
+}
+if {[llength $host_flops]} {
+  set host_order [serpentine $host_flops]
+}
+
+# Each reset synchronizer's second stage follows its first, so no chain ends on a first stage.
+foreach synchronizer {u_core_reset u_host_reset} {
+  set first [find_insts $synchronizer.first_stage*]
+  set second [find_insts $synchronizer.second_stage*]
+  if {[llength $first] != 1 || [llength $second] != 1} {
+    error "$synchronizer: expected one first and one second stage"
+  }
+  set lists [concat [lmap chain [lsort -integer [array names order]] {list order($chain)}] host_order]
+  foreach list_name $lists {
+    if {![info exists $list_name]} {
+      continue
+    }
+    set at [lsearch -exact [set $list_name] $second]
+    if {$at >= 0} {
+      set $list_name [lreplace [set $list_name] $at $at]
+    }
+  }
+  foreach list_name $lists {
+    if {![info exists $list_name]} {
+      continue
+    }
+    set at [lsearch -exact [set $list_name] $first]
+    if {$at >= 0} {
+      set $list_name [linsert [set $list_name] [expr {$at + 1}] $second]
+    }
+  }
+}
+
+# stitch
+set tie_high [$db findMaster sg13g2_tiehi]
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  set last {}
+  foreach inst $order($chain) {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst]
+    set last $inst
+  }
+
+  # lockup latch on the clock of the last clk flop, open while that clock is low
+  if {$chain == $host_chain && [info exists host_order]} {
+    set lockup [odb::dbInst_create $block $lockup_master scan_lockup_$chain]
+    set tie [odb::dbInst_create $block $tie_high scan_lockup_${chain}_tie]
+    set tie_net [odb::dbNet_create $block scan_lockup_${chain}_reset]
+    [$tie findITerm L_HI] connect $tie_net
+    [$lockup findITerm RESET_B] connect $tie_net
+    [$lockup findITerm GATE_N] connect [[$last findITerm CLK] getNet]
+    [$lockup findITerm D] connect $previous
+    set previous [odb::dbNet_create $block scan_lockup_$chain]
+    [$lockup findITerm Q] connect $previous
+    lassign [location $last] x y
+    foreach cell [list $lockup $tie] {
+      $cell setLocation [dbu $x] [dbu $y]
+      $cell setPlacementStatus PLACED
+    }
+    foreach inst $host_order {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $inst]
+    }
+  }
+
+  # The synthesized scan_out drives a port buffer from a tie cell: the chain takes the
+  # buffer's input, or the port itself where no buffer stands.
+  set port [$block findBTerm scan_out\[$chain\]]
+  set port_net [$port getNet]
+  set driver {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne {} && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set input [[$driver getInst] findITerm A]
+    $input disconnect
+    $input connect $previous
+  } else {
+    $port disconnect
+    $port connect $previous
+  }
+}
+
+# tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] == 1
+        && [llength [[$iterm getNet] getBTerms]] == 0} {
+      set net [$iterm getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      break
+    }
+  }
+}
+
+# chains as stitched
+# Each chain is walked from its scan_in port through SCD and Q to its scan_out port.
+set seen 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set net [[$block findBTerm scan_in\[$chain\]] getNet]
+  set flops 0
+  set ends_on {}
+  for {set step 0} {$step <= $total + 1} {incr step} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getMTerm] getName]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {($name eq "SCD" && [string match sg13g2_sdf* $master]) || ($name eq "D" && $master eq "sg13g2_dllrq_1")} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq {}} {
+      break
+    }
+    if {[string match sg13g2_sdf* [[$next getMaster] getName]]} {
+      incr flops
+      set ends_on [$next getName]
+    }
+    set net [[$next findITerm Q] getNet]
+  }
+  set reaches 0
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} {
+      set reaches 1
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      foreach bterm [[[[$iterm getInst] findITerm X] getNet] getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          set reaches 1
+        }
+      }
+    }
+  }
+  if {!$reaches} {
+    error "chain $chain does not reach scan_out\[$chain\]"
+  }
+  if {[string match *first_stage* $ends_on]} {
+    error "chain $chain ends on $ends_on"
+  }
+  puts "chain $chain: $flops flops[expr {$chain == $host_chain && [info exists host_order] ? ", axi_clk tail behind scan_lockup_$chain" : ""}]"
+  incr seen $flops
+}
+if {$seen != $total} {
+  error "chains hold $seen of $total scan flops"
+}
+
+# scan enable tree
+# Timing-driven placement buffers scan_en as a chain some 27 buffers deep, and timing repair,
+# which takes the constant net for a tie, strings it out again. The chain is replaced by a
+# tree that bisects the loads eight to a buffer, with larger buffers above the leaves, and
+# the tree is kept from repair.
+proc bisect {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  concat [bisect [lrange $sorted 0 [expr {$half - 1}]]] [bisect [lrange $sorted $half end]]
+}
+
+# Every load must be a scan enable pin reached through an even number of inverters, or the
+# rewiring would change the logic.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads {}
+set repeaters {}
+set level [list [list $scan_enable 0]]
+while {[llength $level]} {
+  set next {}
+  foreach entry $level {
+    lassign $entry net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend repeaters $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [list [$output getNet] [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]
+          }
+        }
+      } elseif {[[$iterm getMTerm] getName] ne "SCE" || $inverted} {
+        error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName][expr {$inverted ? " inverted" : ""}]"
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  set level $next
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+foreach inst $repeaters {
+  set nets [lmap output [$inst getITerms] {expr {[$output isOutputSignal] ? [$output getNet] : "NULL"}}]
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "scan_en: [llength $repeaters] repeaters taken out, [llength $loads] loads"
+
+set items [lmap iterm $loads {concat $iterm [location [$iterm getInst]]}]
+set depth 0
+set tree {}
+while {[llength $items] > 8} {
+  incr depth
+  set next {}
+  set index 0
+  set buffer_master [$db findMaster [expr {$depth == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+  foreach group [bisect $items] {
+    set name scan_en_tree_${depth}_$index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm X] connect $net
+    [$buffer findITerm A] connect $scan_enable
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    lappend tree $buffer $net
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  puts "scan_en tree level $depth: $index buffers"
+  set items $next
+}
+foreach object $tree {
+  $object setDoNotTouch 1
+}
+
+global_connect
+global_placement -incremental -density $::env(PLACE_DENSITY)
+
+check_layout
+save_stage 5_scan_stitch

@@ -1,0 +1,178 @@
+# Libraries, constraints and stage hand-over shared by every layout stage
+
+set layout_dir $::env(LAYOUT_DIR)
+set platform_dir $::env(PLATFORM_DIR)
+set_thread_count $::env(LAYOUT_THREADS)
+
+# views
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+
+# Placement times the slow corner alone. The stages from the clock tree on set layout_corners
+# to both before sourcing this file, so that hold is repaired at the fast corner too.
+if {![info exists ::layout_corners]} {
+  set ::layout_corners slow
+}
+define_corners {*}$::layout_corners
+foreach corner $::layout_corners {
+  read_liberty -corner $corner $::env(CELL_LIB_[string toupper $corner])
+  read_liberty -corner $corner $::env(SRAM_LIB_[string toupper $corner])
+}
+
+# Tristate drivers and the bus keeper serve no net here, and clock gates come only from the RTL.
+set_dont_use {sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_*}
+
+# A flop's scan twin has the same name with an s in front: sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1.
+proc scan_twin {master_name} {
+  regsub {^sg13g2_df} $master_name {sg13g2_sdf} twin
+  return $twin
+}
+
+proc is_plain_flop {master_name} {
+  return [string match {sg13g2_df*} $master_name]
+}
+
+# Every get_* command in the SDC that finds nothing is counted, and the stage stops on any.
+proc read_constraints {} {
+  set finders {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  set ::unmatched_constraints {}
+  foreach finder $finders {
+    rename ::$finder ::sdc_$finder
+    proc ::$finder {args} [string map [list FINDER $finder] {
+      set found [::sdc_FINDER {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        lappend ::unmatched_constraints "FINDER $args"
+      }
+      return $found
+    }]
+  }
+  set status [catch {read_sdc $::env(LAYOUT_SDC)} message]
+  foreach finder $finders {
+    rename ::$finder {}
+    rename ::sdc_$finder ::$finder
+  }
+  if {$status} {
+    error $message
+  }
+  foreach miss $::unmatched_constraints {
+    puts "constraint matches nothing: $miss"
+  }
+  if {[llength $::unmatched_constraints]} {
+    error "[llength $::unmatched_constraints] constraints match nothing in $::env(LAYOUT_SDC)"
+  }
+}
+
+proc set_wire_models {} {
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+}
+
+proc load_stage {name} {
+  read_db $::layout_dir/$name.odb
+  read_constraints
+  set_wire_models
+}
+
+proc save_stage {name} {
+  write_db $::layout_dir/$name.odb
+  write_def $::layout_dir/$name.def
+  write_verilog $::layout_dir/$name.v
+}
+
+# Floorplan figures that later stages and the floorplan check read back
+proc read_floorplan_vars {} {
+  set file [open $::layout_dir/floorplan.vars]
+  foreach line [split [read $file] \n] {
+    if {[llength $line] == 2} {
+      set ::floorplan([lindex $line 0]) [lindex $line 1]
+    }
+  }
+  close $file
+}
+
+proc find_insts {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Stops a stage on an unconstrained endpoint, an illegal macro or a supply pin without its net.
+proc check_layout {} {
+  set block [ord::get_db_block]
+
+  # endpoints
+  set report $::layout_dir/unconstrained.rpt
+  check_setup -verbose -unconstrained_endpoints > $report
+  if {[file size $report] > 0} {
+    set file [open $report]
+    puts [read $file]
+    close $file
+    error "unconstrained endpoints, listed in $report"
+  }
+
+  # macros
+  set core [$block getCoreArea]
+  set grid [expr {round(0.005 * [$block getDbUnitsPerMicron])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+      error "$name is not fixed in place"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      error "$name is turned [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      error "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      lassign $other other_name xlo ylo xhi yhi
+      if {[$box xMin] < $xhi && [$box xMax] > $xlo && [$box yMin] < $yhi && [$box yMax] > $ylo} {
+        error "$name overlaps $other_name"
+      }
+    }
+    lappend macros [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  # supplies
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        incr open
+        if {$open <= 10} {
+          puts "[$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins without their net"
+  }
+  puts "checked: every endpoint constrained, [llength $macros] macros legal, every supply pin on its net"
+}
