@@ -67,9 +67,11 @@ module hopak_merge_arbiter
   // port served last, reset so that port 0 comes first
   logic pointer_clk;
 
+  // The gate also opens while reset is asserted, so the bank takes its reset on a clock edge
+  // even when the reset was already low at power-up and never showed a falling edge.
   hopak_clock_gate u_pointer_gate (
     .clk         (clk),
-    .enable      (serve_heads),
+    .enable      (serve_heads | !rst_n),
     .scan_enable (scan_enable),
     .gated_clk   (pointer_clk)
   );

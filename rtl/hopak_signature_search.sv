@@ -136,9 +136,11 @@ module hopak_signature_search
   // per-beat bank
   logic beat_clk;
 
+  // The gate also opens while reset is asserted, so the bank takes its reset on a clock edge
+  // even when the reset was already low at power-up and never showed a falling edge.
   hopak_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (beat_valid),
+    .enable      (beat_valid | !rst_n),
     .scan_enable (scan_enable),
     .gated_clk   (beat_clk)
   );
