@@ -14,4 +14,27 @@ RTL_FILES := rtl/hopak_pkg.sv $(filter-out rtl/hopak_pkg.sv,$(sort $(wildcard rt
 
 .PHONY: help
 help:
-	@echo "targets: bench synth floorplan place equiv model signoff ci"
+	@echo "targets: bench bench-poppy synth equiv floorplan global-place place global-route layout-reports layout-picture check-floorplan check-floorplan-bad model ci"
+
+# continuous integration steps, called one by one from .ci/run
+SIGNOFF_CONFIG := signoff/hopak_sqt.toml
+CI_CORES ?= 8
+
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
+ci:
+	bash .ci/run
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+
+ci-place:
+	$(MAKE) global-place
+
+ci-equiv:
+	$(MAKE) equiv NETLIST=$(BUILD)/layout/base/5_scan_stitch.v
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --early $(BUILD)/layout/base/5_scan_stitch.def --out $(BUILD)/signoff/ci-early
+
+ci-floorplan:
+	$(MAKE) check-floorplan check-floorplan-bad

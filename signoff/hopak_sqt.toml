@@ -1,0 +1,85 @@
+# HOPAK-SQT sign-off configuration; the variant selects the outline
+include = "signoff/hopak_sqt.limits.toml"
+name = "hopak_sqt-$variant"
+design = "design.json"
+
+# axi_clk is clk divided by two at the clock generator and arrives edge-aligned
+related_clocks = [["clk", "axi_clk"]]
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth/hopak_sqt.v"
+def = "build/layout/$variant/final.def"
+gds = "build/layout/$variant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/hopak_sqt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/hopak_sqt_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan mode bypasses the reset synchronizers, so the pins hold the registers' resets directly and do not change while shifting"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains in the layout flow"
+
+# Shift mode times every port at 25 MHz; the tester holds the functional ports still
+# and applies scan_in and strobes scan_out a quarter period from the edge.
+[[timing.port]]
+name = "mac*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tx_in_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "tx_out_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "verdict_*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# In functional mode the chain ends are ordinary flops, timed at half a core period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.85]
+output_ns = [0.0, 4.85]
