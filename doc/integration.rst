@@ -1,0 +1,168 @@
+HOPAK-SQT integration notes
+===========================
+
+HOPAK-SQT is delivered as one hard block, ``hopak_sqt``, in two outlines. The
+``base`` outline is 3,850 x 1,925 um. The ``rev`` outline is the same block
+with a strip of 117 um removed along the north edge, so it is 3,850 x 1,808 um
+with the same origin in the south-west corner. The capture block to the north
+takes the strip when its deeper packet buffer is approved. Both outlines are
+signed off under the same limits, and the chip can take either. The figures
+here are the planned ones, and the outline sizes are estimates until the first
+synthesis fixes the core (see *HOPAK-SQT specification*, section Floorplan).
+
+The ports and their behaviour are specified in *HOPAK-SQT interface*. These
+notes cover what the chip must provide around the block.
+
+Clocks
+------
+
+=============  =========  ==========  =============================================
+Clock          Frequency  Period      Source
+=============  =========  ==========  =============================================
+``clk``        103 MHz    9.71 ns     chip clock generator
+``axi_clk``    51.5 MHz   19.42 ns    the same generator, ``clk`` divided by two
+=============  =========  ==========  =============================================
+
+The two clocks must arrive edge-aligned at the block pins, each rising edge of
+``axi_clk`` on a rising edge of ``clk``. We time them as synchronous clocks,
+and paths between them are ordinary single-cycle paths with no synchronizer.
+Our constraints take both clocks as ideal and aligned at the pins, with an
+uncertainty of 0.3 ns for setup and 50 ps for hold. Any skew between the two
+clocks at our pins, together with the jitter of the generator, must fit in
+that uncertainty. Inside the block both trees are balanced to the same
+insertion delay, and the Liberty model includes that delay so the chip tree
+can be balanced against it.
+
+The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``
+with its transfers launched on the edges that ``axi_clk`` shares, so that the
+port budgets below hold. In scan shift both clocks run at 25 MHz (40 ns).
+
+Resets
+------
+
+=============  ===========  ===========================================
+Reset          Domain       Alone, it resets
+=============  ===========  ===========================================
+``rst_n``      ``clk``      the core, followed by a 1,024-cycle sweep
+``axi_rst_n``  ``axi_clk``  the AXI4-Lite slave, while tracking goes on
+=============  ===========  ===========================================
+
+Both resets are active low, and *HOPAK-SQT interface*, section Resets, gives
+their effects in full. They may be asserted asynchronously, and each is
+released inside the block through a two-stage synchronizer on its own clock,
+so the chip can release them at any time. The clock must run while a reset is
+released. There is no required order between the two. At power-up both should
+be asserted together until the clocks are stable, and they may then be
+released in either order. After ``rst_n`` rises the core needs the sweep
+(1,024 cycles plus the synchronizer, about 10 us) before it tracks, and STATUS
+shows TRACKING. The AXI4-Lite slave answers again two ``axi_clk`` cycles after
+``axi_rst_n`` rises.
+
+Either reset can be applied alone at any time. A core reset does not stop the
+transmit pass-through, and an AXI reset does not stop tracking.
+
+Pins and outline
+----------------
+
+==========================  ====  =========  =============================================
+Group                       Pins  Edge       Placement
+==========================  ====  =========  =============================================
+``mac0_*`` to ``mac3_*``    588   south      in the MACs' port order, port 0 at the west end
+``clk``, ``rst_n``          2     south      centre
+scan                        18    south      between the MAC groups
+``verdict_*``               49    north      above the widened gap of the upper macro row
+``tx_in_data``              256   west       at the height of the upper macro row
+``s_axi_*``                 106   west       at the height of the south band
+``axi_clk``, ``axi_rst_n``  2     west       with the AXI4-Lite group
+``tx_out_data``             256   east       at the height of the upper macro row
+==========================  ====  =========  =============================================
+
+The south, east and west pins have the same coordinates in both outlines, and
+none lies in the strip that the revision removes. The north pins keep their
+order and x positions and move down with the north edge by 117 um. The pin
+files of both outlines are delivered, so the chip can route to either.
+
+Signals use Metal1 to Metal5. TopMetal2 is left free over the whole block for
+the chip, and the block uses TopMetal1 only for its supply straps.
+
+Port budgets
+------------
+
+Each budget is the part of the 9.71 ns (``clk``) or 19.42 ns (``axi_clk``)
+cycle that the chip may use outside the block. The block uses the rest, less
+the 0.3 ns setup uncertainty. Every port is constrained as driven by
+``sg13g2_buf_4`` and loaded with 10 fF, so the chip drivers and loads must be
+no weaker and no heavier.
+
+===========================  =========  ===============  =====================
+Port group                   Clock      Outside (chip)   Inside (block)
+===========================  =========  ===============  =====================
+MAC receive, input           ``clk``    3.9 ns           5.51 ns
+pass-through in              ``clk``    4.9 ns           4.51 ns
+pass-through out             ``clk``    4.9 ns           4.51 ns
+verdict record, output       ``clk``    4.4 ns           5.01 ns
+AXI4-Lite, input and output  axi_clk    8.7 ns           10.42 ns
+scan (shift)                 40 ns      not budgeted     not budgeted
+===========================  =========  ===============  =====================
+
+The MAC ports are adjacent to the south edge. The pass-through bus has a block
+at each end, so it has two register stages inside (``tx_out_data`` follows
+``tx_in_data`` by two ``clk`` cycles) and the middle 3.8 mm gets a full cycle.
+The reset inputs are asynchronous and have no budget.
+
+Power
+-----
+
+The supply pins VDD and VSS are the TopMetal1 straps of the block. The chip
+grid connects to them from TopMetal2. Below them, Metal5 straps run across the
+standard-cell rows and the macros, and Metal1 rails feed the cells. We sign
+off static IR drop within 3% of 1.2 V (36 mV) on each rail, measured from the
+TopMetal1 pins. The drop of the chip grid up to those pins adds to ours, so
+the chip must keep its own share outside that budget. The activity for power
+analysis comes from the bench workload run with all four ports at full load.
+
+Scan
+----
+
+=================  =====  =====  ==================================================
+Port               Width  Dir    Use
+=================  =====  =====  ==================================================
+``scan_en``        1      in     shift enable, 0 in functional use
+``scan_mode``      1      in     test mode, 0 in functional use
+``scan_in``        8      in     chain inputs
+``scan_out``       8      out    chain outputs
+=================  =====  =====  ==================================================
+
+============  ===========  =============  ============================
+Mode          ``scan_en``  ``scan_mode``  Clocks
+============  ===========  =============  ============================
+``func``      0            0              103 MHz and 51.5 MHz
+``shift``     1            1              both at 25 MHz
+============  ===========  =============  ============================
+
+There are eight chains, stitched by location. With ``scan_mode`` 1 the reset
+pins drive the flops directly, bypassing the synchronizers, and the clock
+gates are held open while ``scan_en`` is 1. ``axi_clk`` flops sit behind a
+lockup latch, so both clocks can shift together. The chain lengths and the
+order of flops come from the scan netlist delivered with each outline.
+
+Hand-off views
+--------------
+
+make builds all views from the repository, and each outline gets a full set.
+
+=================  ====================================================
+View               Content
+=================  ====================================================
+GDS                layout of the block, merged with the SRAM macros
+LEF                abstract with pins, obstructions and supply straps
+Liberty            timing model at the slow and fast corners
+netlist            flat, scan-inserted gate-level Verilog
+SPEF               extracted parasitics of the routed block
+SDC                constraints for ``func`` and ``shift``
+pin file           position, layer and side of each pin
+=================  ====================================================
+
+The two outlines share the RTL and the scan-inserted netlist, and the ``rev``
+netlist is proved equivalent to the ``base`` one. The figures that each
+outline reached at sign-off are delivered with its views.

@@ -1,0 +1,396 @@
+HOPAK-SQT specification
+=======================
+
+HOPAK-SQT tracks the sequence numbers of test streams on the four 10GbE
+receive ports of a network test analyzer. A search unit on each port finds the
+test signature in a frame and turns it into a record. One classify pipeline
+takes a record per cycle, looks up the state of its stream in SRAM, classifies
+the frame, writes the new state back and sends a 48-bit verdict to the capture
+block in the north. The host reads and clears streams over AXI4-Lite.
+
+The block is IHP SG13G2 at 103 MHz, with about 31,000 cells (an estimate until
+the first synthesis) and eleven 1024x32 two-port SRAMs. It is laid out flat as
+one level, ``hopak_sqt``. At this size a flat layout runs in minutes, and
+hardening the search units would only add abstracts and antenna work at their
+edges. We build it twice, as variant ``base`` in the full outline and as
+variant ``rev`` in the shorter outline that remains once the capture block
+grows.
+
+What is seen at the ports and registers (the classification rule, the verdict
+format, the register map, the commands and the reset behaviour) is fixed in
+*HOPAK-SQT interface*, and this document does not repeat it. Here we describe
+how the block does it.
+
+Units
+-----
+
+====================  =========  ====================================================
+Unit                  Instances  Job
+====================  =========  ====================================================
+port input register   4          registers each MAC port next to its pins
+signature search      4          finds the signature, extracts stream and sequence,
+                                 emits a record, and at ``tlast`` a frame end with
+                                 the length
+record FIFO           4          four records a port, drops and counts on overflow
+frame-end FIFO        4          four frame ends a port, drops and counts on overflow
+merge arbiter         1          round robin over the record FIFOs, host ops and
+                                 the sweep in cycles with no record
+classify pipeline     1          reads, classifies, counts and writes back stream
+                                 state
+byte arbiter          1          round robin over the frame-end FIFOs
+byte pipeline         1          adds frame lengths to the 64-bit byte counts
+initialization sweep  1          zeroes all 1,024 streams after a core reset
+command engine        1          core side of host commands
+host interface        1          AXI4-Lite slave and registers on ``axi_clk``
+statistics            1          per-port drop and error counters, unknown streams
+pass-through          1          ``tx_in_data`` to ``tx_out_data`` through two
+                                 registers
+====================  =========  ====================================================
+
+Record path
+-----------
+
+Each search unit keeps the last 9 bytes of the previous beat, so it sees a
+25-byte window and can compare the magic at all 16 start offsets of a beat,
+including signatures that straddle two beats. It takes the lowest match that
+starts within the first 128 bytes of the frame. The record (stream ID and
+sequence) is registered on the next edge and goes to the record FIFO of its
+port. When the FIFO is empty and the arbiter picks that port, the record
+bypasses the FIFO.
+
+The merge arbiter serves one record per cycle in round-robin order. That gives
+103 M records/s, against the ports' worst case of 4 x 14.88 = 59.5 M
+minimum-size frames/s, so the pipeline has 73% headroom at line rate. In the
+bench workload all four ports send back-to-back 64-byte frames at one beat a
+cycle. Each port then makes a record every 4 cycles, the round robin serves
+each port within 4 cycles, and a FIFO holds at most one record. The four
+entries absorb bursts of shorter frames. Host ops take the op register in
+cycles with no record, and the initialization sweep takes it before tracking
+starts.
+
+The byte path is the same again for frame ends, with a separate arbiter and
+pipeline on the two byte-count macros, so frame ends do not take a classify
+slot.
+
+Classify pipeline
+-----------------
+
+We count edges from E0, the edge at which the port input register samples the
+beat that completes a signature.
+
+=====  ============================================  ======================================
+Edge   Classify words (SEQ, FLAGS, WIN)              Counter words
+=====  ============================================  ======================================
+E1     search result and record registered
+E2     op register (kind, port, stream, sequence)
+E3     port A samples the read address
+E4     read data captured next to each macro         port A samples the read address
+E5     transported to the classify logic,            read data captured next to each macro
+       forwarding select registered
+E6     result registered (E, FLAGS, window, class,   transported to the counter logic,
+       leaving bits, gap count)                      forwarding select registered
+E7     written through port B, first copy            result registered (loss popcount and
+                                                     all adds), verdict registered
+                                                     next to the north pins
+E8     second copy                                   written through port B, first copy
+E9     third copy                                    second copy
+E10                                                  third copy
+=====  ============================================  ======================================
+
+The capture block samples the verdict at E8, so the latency is 8 cycles of the
+11 allowed. We keep the three spare cycles for a second search stage or a
+longer transport, should placement ask for them.
+
+The same-stream loop is one cycle, from the forwarding select at E5 to the
+result register at E6. It holds the select, the 32-bit serial compare of the
+sequence against E, the window shift and the bit set. The loss popcount, the
+counter adds and the verdict format come a cycle later, because the popcount
+alone would have filled most of the cycle (see *HOPAK-SQT design review*, R6).
+
+Forwarding
+----------
+
+Each word group is read four edges before it is written (E3 and E7 for the
+classify words, E4 and E8 for the counters). Take an op B that follows an op A
+of the same stream by c cycles. B reads the classify words at A's E3 + c.
+
+* For c = 1 to 3, B reads before A's write lands and gets an old word.
+* For c = 4, B's read and A's write meet on one address at one edge. The macro
+  has no collision handling, so the read data is undefined.
+* For c = 5 or more, B reads the word that A wrote.
+
+So the classify stage of B takes the result of A from the register where it
+waits for the write. That is the result register for c = 1, and its first,
+second and third copy for c = 2, 3 and 4. With several older ops of the stream
+in flight, the newest wins. In general the forwarding depth is the write edge
+minus the read edge, and it must be recomputed whenever a transport stage is
+added.
+
+For example, one port sending back-to-back 80-byte frames of one stream makes
+a record every 5 cycles. Each record then reads at E3 + 5 = E8, one edge after
+the previous write, and needs no forwarding. If the counters were read at E3
+as well, this same traffic would meet the counter write at E8 on each frame
+and lose about half of the counts (*HOPAK-SQT design review*, R1).
+
+The stream compares are made a cycle ahead, on the op at E4 against the ops
+that will be 1 to 4 cycles older, and the result is registered as a select of
+five bits (read data and four sources). Only an AND-OR of registered values
+then lies in the loop. A clear, a read-and-clear and a sweep op keep the old
+state in their result register, because a read-and-clear must return it, and
+the zero is applied at the write port. A newer op that matches such an op
+therefore gets a select of all zeros, and the AND-OR gives the zero state. The
+counter stage uses the same select one cycle later, since its sources are the
+same ops. There are no stalls anywhere in the pipeline.
+
+Classification
+--------------
+
+The rule is the one in *HOPAK-SQT interface*, section Classification. The
+state of a stream is its expected sequence E (SEQ), the seen bit and the fill
+count F (FLAGS), and the window (WIN0 and up). The fill count keeps a new
+stream from counting its empty window as losses. Bits at F and above stand for
+sequences before the first frame of the stream and are never counted lost.
+Records with a stream ID of 1,024 or more read and write nothing and pass
+through the pipeline as UNKNOWN.
+
+Host commands
+-------------
+
+Commands cross from ``axi_clk`` to ``clk`` by a four-phase level handshake.
+The AXI side raises the request only while the acknowledge is low, and keeps
+kind and stream stable while the request is high. The command engine takes a
+request that is high while the acknowledge is low, once tracking has started.
+For a stream command it sends one op to each pipeline, where the op enters in
+an idle cycle. It then waits for both results, holds them for the AXI side and
+raises the acknowledge. CLEAR_STATISTICS needs no op and clears the statistics
+registers at once. The acknowledge falls once the request is low. Because a
+command op enters a pipeline like a record, it sees all records classified
+before it and none after it.
+
+If the request falls while the engine runs a command (an AXI reset), the
+engine finishes the ops it has sent but never raises the acknowledge for
+that command. Otherwise a late acknowledge would answer the next command,
+which the host may write as soon as its reset ends. The classification model
+shows this case (see *HOPAK-SQT model checking*). The request and acknowledge
+registers take their reset on a clock edge of their domain, so a reset of the
+other domain cannot change them between edges. A core reset drops the running
+command, and a request still high afterwards is taken again once tracking has
+started.
+
+Memories
+--------
+
+Every memory is ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` behind one wrapper,
+addressed by stream number. Port A reads and port B writes. The bit masks are
+tied high, the BIST inputs low, and ``A_DLY`` and ``B_DLY`` high.
+
+=============================  ====================================  ==================
+Macro                          Content                               Read by
+=============================  ====================================  ==================
+SEQ                            expected sequence E                   classify words
+FLAGS                          bit 0 seen, bits 15:8 fill count F    classify words
+WIN0 to WIN(W/32-1)            window, bit i for sequence E-1-i      classify words
+INORDER, LOSS, DUP, REORDER,   32-bit counters                       counter words
+LATE
+BYTES_LO, BYTES_HI             64-bit byte count                     byte pipeline
+=============================  ====================================  ==================
+
+That makes N = 9 + WINDOW_BITS/32 macros, 10, 11 or 12. We plan on
+``WINDOW_BITS`` = 64 and N = 11, and fix the width after the first synthesis
+to the value that brings the design nearest 31,000 cells with 11 macros. The
+throughput does not depend on it.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` (103 MHz, 9.71 ns) and ``axi_clk`` (51.5 MHz, 19.42 ns) come from the
+clock generator of the chip and are edge-aligned at our pins, so each rising
+``axi_clk`` edge falls on a rising ``clk`` edge. We time them together as
+synchronous clocks and balance both trees to the same insertion delay. A
+``clk`` register that samples an ``axi_clk`` register sees each value for two
+core cycles, so requests cross as levels, not as one-cycle pulses.
+
+Each reset is synchronized in its domain by a reset synchronizer behind a
+wrapper (asynchronous assertion, release after two edges), and ``scan_mode``
+bypasses it. A core reset alone stops tracking, empties the pipelines and
+FIFOs, and is followed by a sweep of 1,024 cycles (9.9 us) that writes all
+streams to zero through the classify and byte pipelines. A frame in progress
+when the reset ended is over before the sweep ends if it is shorter than 1,024
+beats of 16 bytes, that is 16 KB. An AXI reset alone drops the AXI transaction
+in progress and the result of a command in flight, while tracking goes on. The
+pass-through registers have no reset, so the transmit bus runs through either
+reset.
+
+In mode ``func``, ``scan_en`` and ``scan_mode`` are 0. In mode ``shift`` both
+are 1 and both clocks run at 25 MHz (40 ns). Each register bank that has a
+valid or an enable is clock-gated through one wrapper around
+``sg13g2_slgcp_1``, whose test enable opens the gate in shift. The
+pass-through has no valid and runs ungated.
+
+Floorplan
+---------
+
+We size the core from the first synthesis:
+
+   core area = 2 x (cell area after layout + N x 264,167 um2)
+
+with a width of twice the height. The cell area after layout is the
+synthesized area with scan flops plus 20% for the clock tree and repair. With
+the plan's estimate of 0.8 mm2 of cells and N = 11, the macros take 2.906 mm2,
+the core is 7.41 mm2, and the outline is 3,850 x 1,925 um at 50% utilization.
+The estimate is replaced by the measured area once synthesis has run, and the
+projection is checked on the first placed scan netlist before any pin position
+is fixed, because the revision keeps the side pins.
+
+A macro is 685.49 x 385.37 um. Five fit in a row with 40 um gaps (3,587 um of
+3,850 um), and six do not (4,313 um). From south to north:
+
+==================  ===========  ==================================================
+Band                Height (um)  Content
+==================  ===========  ==================================================
+south band          about 800    port input registers at their pins, search units
+                                 above their ports, FIFOs and both arbiters at the
+                                 centre, BYTES_LO and BYTES_HI with the byte
+                                 pipeline under the lower row's west half
+lower macro row     385          four state macros, MX, pins facing north, the
+                                 fifth slot open at the centre for the op bus
+state channel       about 180    capture and transport registers along each macro's
+                                 pin edge, classify and counter logic at the centre
+upper macro row     385          five state macros, R0, pins facing south
+north strip         about 120    standard cells only, ceded in the revision
+==================  ===========  ==================================================
+
+The nine state macros face the state channel. SEQ, FLAGS and WIN, which the
+loop reads, take the positions nearest the centre of the channel. A row of
+five has no gap at its exact centre, so each row widens the gap between its
+second and third macro. In the upper row this gap carries the verdict bus, and
+the north pins are placed above its real position (with the row centred, the
+gap lies about 360 um west of the core centre). At ``WINDOW_BITS`` = 96 the
+lower row is full and widens the same gap for the op bus.
+
+The 256-bit pass-through flies west to east over the upper macro row on
+Metal5, which the macros leave free, with its repeaters in the gaps of the
+row. Its first register sits by the west pins and its second by the east pins,
+and its pins lie at the upper row's height, below the north strip. This keeps
+it out of the south band, where the 512 MAC data bits converge.
+
+=====  ==================================================  ====
+Edge   Ports                                               Pins
+=====  ==================================================  ====
+south  MAC ports 0 to 3 from west to east, ``clk`` and     608
+       ``rst_n`` at the centre, scan ports between the
+       MAC groups
+north  ``verdict_data`` and ``verdict_valid`` above the    49
+       widened gap of the upper row
+west   ``tx_in_data`` at the upper row height, AXI4-Lite,  364
+       ``axi_clk`` and ``axi_rst_n`` at the south band
+       height
+east   ``tx_out_data`` at the upper row height             256
+=====  ==================================================  ====
+
+Outline revision
+----------------
+
+The revision cedes a strip along the north edge that removes one tenth of the
+area free for standard cells. At the planned size the free area is 7.41 -
+2.906 = 4.51 mm2, so the strip is 0.451 mm2, or 117 um of the 3,850 um width.
+The revised core is 3,850 x 1,808 um (6.96 mm2) and runs at 53.2%, against the
+56% allowed. The margin is small. With the core fixed, the revision reaches
+56% when the placed cells grow to 0.99 mm2, about a quarter more than the area
+that sized the core. Sizing with 11 macros and then building with 12 would
+give 56.8%, which is why N follows ``WINDOW_BITS``.
+
+=========================  ===========  ===========
+Figure                     ``base``     ``rev``
+=========================  ===========  ===========
+outline (um)               3,850x1,925  3,850x1,808
+core area (mm2)            7.41         6.96
+utilization, estimate      50.0%        53.2%
+cells for 56%, estimate                 0.99 mm2
+=========================  ===========  ===========
+
+The revision is built from the frozen scan-inserted netlist of ``base`` and
+proved equivalent to it. Macro placement, cell placement, clock tree and scan
+order are redone. South, east and west pins keep their coordinates, so none of
+them may lie in the strip, and north pins keep their order and x positions on
+the lowered edge.
+
+Power grid
+----------
+
+Standard cells take their supply from Metal1 rails. Metal5 straps run across
+the rows and macros and join the macros' Metal4 supply pins. TopMetal1 straps
+carry the supply pins of the block. Signals use Metal1 to Metal5, and nothing
+of ours is on TopMetal2, which belongs to the chip. Static IR drop must stay
+within 3% on VDD and on VSS, 36 mV of the 1.2 V supply.
+
+Clock tree
+----------
+
+The tree for ``clk`` balances the 22 macro clock pins (A_CLK and B_CLK of
+eleven macros) against the capture registers next to them, since the read path
+has little room for skew (see Budgets). The ``axi_clk`` tree is balanced to
+the insertion delay of ``clk``. No buffer drives more than eight loads.
+
+Scan
+----
+
+Scan replaces all flops once the floorplan exists. Eight chains are stitched
+by location after a first global placement, from ``scan_in[7:0]`` to
+``scan_out[7:0]``. ``axi_clk`` flops sit behind a lockup latch, and no chain
+ends on the first stage of a synchronizer. Until the chains are stitched,
+``scan_out`` is tied low in the RTL.
+
+Budgets
+-------
+
+The clock uncertainty is 0.3 ns for setup and 50 ps for hold. Figures marked
+as estimates come from the plan and are replaced by placed timing.
+
+=====================================  ======================================================
+Path                                   Budget at slow, 1.08 V, 125 C
+=====================================  ======================================================
+SRAM read to capture register          9.71 - 0.3 - 7.84 clock-to-output (0.2 ns clock slew,
+                                       5% derate) - 0.39 scan flop setup = 1.18 ns of wire
+                                       and skew
+classify loop                          9.71 - 0.3 - 0.39 = 9.02 ns, estimate 7.3 ns
+counter stage                          9.02 ns, estimate 7.1 ns
+MAC pin to input register              9.71 - 3.9 - 0.3 = 5.51 ns
+pass-through pin to register           9.71 - 4.9 - 0.3 = 4.51 ns, the same out
+pass-through middle segment (3.8 mm)   one full cycle
+verdict register to north pin          9.71 - 4.4 - 0.3 = 5.01 ns
+AXI4-Lite pin to register              19.42 - 8.7 - 0.3 = 10.42 ns, the same out
+latency                                8 of 11 cycles without contention
+throughput                             one record per cycle, sustained
+=====================================  ======================================================
+
+Hold into ``A_ADDR``, ``B_ADDR`` and ``B_DIN`` is 0.3 to 0.44 ns at the fast
+corner and 0.91 to 1.09 ns at the slow corner for clock slews of 0.1 to 0.3
+ns. Those inputs therefore get about 1.1 ns of delay cells, placed in the
+address trunk before it fans out where possible, and room for them is left at
+the macros' pin edges.
+
+Verification
+------------
+
+The self-checking testbench and its reference model are written from
+*HOPAK-SQT interface* alone, independently of the RTL. Its workload run prints
+``FIGURE records_per_cycle`` over a saturated window, and a run without
+contention prints ``FIGURE verdict_latency_cycles``.
+
+The classification rule and the pipeline's forwarding are model-checked
+(*HOPAK-SQT model checking*). Writing the models settled these points of the
+design:
+
+* A record is classified once, and the counters of a stream add up to the
+  records since its last clear, in any interleaving of records, clears and
+  resets of either domain.
+* The engine withholds the acknowledge of a command whose request fell, as
+  stated under Host commands.
+* The core must see the request fall after an AXI reset. It does, because the
+  request stays low through the reset and the two ``axi_clk`` cycles after it,
+  which is at least four core cycles.
+* Forwarding from four older results, newest first, with the zero select for
+  clears and the counter select one cycle behind, gives each op the state
+  left by the op before it of its stream. Three results are not enough, and
+  neither are four if the counters are read at E3.

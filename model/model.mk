@@ -1,0 +1,66 @@
+# Murphi models: classification rules and classify pipeline
+
+BUILD ?= build
+MODEL_DIR := $(BUILD)/model
+RUMUR ?= rumur
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+RUMUR_FLAGS := --value-type int32_t --counterexample-trace full
+MODEL_CFLAGS := -std=c11 -O2 -mcx16
+
+MODELS := classify pipeline
+COUNTEREXAMPLES := pipeline_depth3 pipeline_counter_read3 classify_stale_acknowledge
+
+.PHONY: model $(addprefix model-,$(MODELS)) $(addprefix model-,$(COUNTEREXAMPLES))
+
+model: model-setup $(addprefix model-,$(MODELS)) $(addprefix model-,$(COUNTEREXAMPLES))
+
+# rumur comes from the distribution's packages
+.PHONY: model-setup
+model-setup:
+	@command -v $(RUMUR) >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
+
+# One verifier at a time, because each already runs MODEL_THREADS threads.
+.NOTPARALLEL: model
+
+$(MODEL_DIR):
+	mkdir -p $@
+
+# failing configurations, made from the models by changing one constant
+$(MODEL_DIR)/pipeline_depth3.m: model/pipeline.m | $(MODEL_DIR)
+	sed 's/^  FORWARD_DEPTH : 4;/  FORWARD_DEPTH : 3;/' $< > $@
+	grep -q '^  FORWARD_DEPTH : 3;' $@
+
+$(MODEL_DIR)/pipeline_counter_read3.m: model/pipeline.m | $(MODEL_DIR)
+	sed 's/^  COUNTER_READ_EDGE : 4;/  COUNTER_READ_EDGE : 3;/' $< > $@
+	grep -q '^  COUNTER_READ_EDGE : 3;' $@
+
+$(MODEL_DIR)/classify_stale_acknowledge.m: model/classify.m | $(MODEL_DIR)
+	sed 's/^  WITHHOLD_STALE_ACKNOWLEDGE : true;/  WITHHOLD_STALE_ACKNOWLEDGE : false;/' $< > $@
+	grep -q '^  WITHHOLD_STALE_ACKNOWLEDGE : false;' $@
+
+# verifiers
+$(MODEL_DIR)/%.c: model/%.m | $(MODEL_DIR)
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
+	gcc $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# Each model must finish with no error.
+$(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%.verifier
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || { tail -40 $(MODEL_DIR)/$*.log; exit 1; }
+	grep -q 'No error found' $(MODEL_DIR)/$*.log
+	grep -E 'states, .* rules fired' $(MODEL_DIR)/$*.log
+
+# Each failing configuration must stop on its own check, to show the check still bites.
+model-pipeline_depth3: EXPECTED := classify stage used a read that met a write
+model-pipeline_counter_read3: EXPECTED := counter stage used a read that met a write
+model-classify_stale_acknowledge: EXPECTED := acknowledge for a command that did not run
+
+$(addprefix model-,$(COUNTEREXAMPLES)): model-%: $(MODEL_DIR)/%.verifier
+	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1
+	grep -q '$(EXPECTED)' $(MODEL_DIR)/$*.log
+	@echo "$*: counterexample in $(MODEL_DIR)/$*.log"
