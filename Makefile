@@ -11,6 +11,7 @@ RTL_FILES := rtl/hopak_pkg.sv $(filter-out rtl/hopak_pkg.sv,$(sort $(wildcard rt
 -include tb/bench.mk
 -include flow/flow.mk
 -include model/model.mk
+-include tools/checks.mk
 
 .PHONY: help
 help:
@@ -20,7 +21,7 @@ help:
 SIGNOFF_CONFIG := signoff/hopak_sqt.toml
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-checks
 ci:
 	bash .ci/run
 
@@ -38,3 +39,7 @@ ci-early:
 
 ci-floorplan:
 	$(MAKE) check-floorplan check-floorplan-bad
+
+ci-checks:
+	$(MAKE) xcheck xcheck-bad
+	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(BUILD)/layout/base/5_scan_stitch.v

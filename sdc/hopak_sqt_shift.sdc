@@ -2,7 +2,7 @@
 
 # clocks
 create_clock -name clk -period 40.0 [get_ports clk]
-# The tester drives both clock pins at 25 MHz in phase. Chains that cross from axi_clk to clk flops
+# The tester drives both clock pins at 25 MHz in phase. Chains that cross from clk to axi_clk flops
 # do so through a lockup latch, so the clocks stay timed together here too.
 create_clock -name axi_clk -period 40.0 [get_ports axi_clk]
 set_clock_uncertainty -setup 0.3 [all_clocks]
