@@ -26,7 +26,7 @@ ci:
 	bash .ci/run
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 ci-place:
 	$(MAKE) global-place
