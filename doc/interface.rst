@@ -158,7 +158,11 @@ counted.
 The merge arbiter serves one record per cycle from the FIFO heads, taking
 the first port with a record in the order p+1, p+2, p+3, p, where p is the
 port served last (port 0 comes first after a reset). A record that meets an
-empty FIFO and wins arbitration goes through without delay. A host command
+empty FIFO and wins arbitration goes through without delay. The byte arbiter
+serves the frame-end FIFOs one frame end per cycle in the same round-robin
+order, with its own last-served port (port 0 first after a reset), and a
+frame end that meets an empty FIFO and wins goes through in the same way. A
+host command
 enters a pipeline only in a cycle in which that pipeline has no record or
 frame end to serve.
 
