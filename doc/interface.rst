@@ -162,9 +162,8 @@ empty FIFO and wins arbitration goes through without delay. The byte arbiter
 serves the frame-end FIFOs one frame end per cycle in the same round-robin
 order, with its own last-served port (port 0 first after a reset), and a
 frame end that meets an empty FIFO and wins goes through in the same way. A
-host command
-enters a pipeline only in a cycle in which that pipeline has no record or
-frame end to serve.
+host command enters a pipeline only in a cycle in which that pipeline has no
+record or frame end to serve.
 
 Byte counts and errored frames
 ------------------------------
