@@ -30,9 +30,10 @@ shows it cannot come back.
      - The counter macros are read at E4, so each word group is read four
        edges before it is written. The forwarding depth is stated as the
        write edge minus the read edge.
-     - Bench case with same-stream spacings of 1 to 6 cycles on one port and
-       across ports, and a clear followed by a record at each spacing. The
-       pipeline model, whose configuration with counters read at E3 fails.
+     - Bench run ``forwarding`` (same-stream spacings of 1 to 6 cycles on
+       one port and across ports) and bench run ``commands`` (clears among
+       records of their stream at periods of 2 to 7 cycles in every phase). The pipeline model, whose
+       configuration with counters read at E3 fails.
    * - R2
      - The first frame set the window to 1, so bits 1 to 63 stood for
        sequences never sent. A clean stream 0, 1, 2 and so on shifts those
@@ -43,9 +44,9 @@ shows it cannot come back.
      - A fill count F in FLAGS. Window bits at F and above stand for
        sequences before the first frame and are never counted lost. A
        difference of 2^31 or more is behind.
-     - Bench case with a clean stream of several hundred frames (LOSS stays
-       0), the same after a clear, a frame older than the first, wrap-around
-       and a jump of exactly 2^31. The classification model.
+     - Bench run ``classify`` (a clean stream of 300 frames with LOSS 0, the
+       same after a clear, frames older than the first, wrap-around and a
+       jump of exactly 2^31). The classification model.
    * - R3
      - With a toggle handshake, an AXI reset alone after a completed command
        returns the request toggle to 0, and the core runs a command nobody
@@ -58,10 +59,10 @@ shows it cannot come back.
        the acknowledge is low, the core runs a request that is still high
        after its sweep, and the request and acknowledge registers take their
        reset on a clock edge of their own domain.
-     - Bench cases that reset each domain alone with a command in flight and
-       with one just completed, and make an AXI access in the first cycle
-       after each reset ends. The classification model, which resets either
-       domain at any point.
+     - Bench runs ``core_reset`` and ``axi_reset``, which reset each domain
+       alone with a command in flight and with one just completed, and make
+       an AXI access in the first cycle after each reset ends. The
+       classification model, which resets either domain at any point.
    * - R4
      - A record is classified at its signature beat, but ``tuser`` comes with
        ``tlast``, up to 94 beats later for a 1,518-byte frame. A frame whose
@@ -72,8 +73,8 @@ shows it cannot come back.
        The rule is stated instead. An errored frame is classified like any
        other, adds no bytes, and counts in the ERRORED_FRAMES register of its
        port (*HOPAK-SQT interface*, section Byte counts and errored frames).
-     - Bench case with errored frames, checking their verdicts, the byte
-       count and the per-port error counter.
+     - Bench run ``errored``, which checks their verdicts, the byte counts
+       and the per-port error counters.
    * - R5
      - The core was sized with 11 macros from the first synthesis. At
        ``WINDOW_BITS`` = 96 there are 12, and the revision reaches 56.8%. At
@@ -86,7 +87,9 @@ shows it cannot come back.
        with scan flops plus 20%, and check the revised utilization on the
        first placed scan netlist before any pin position is fixed.
      - The floorplan check in CI, which reports base and revised utilization
-       from the placed design.
+       from the placed design. The revised utilization stays under 56% in
+       the *Placement trial* and the *First routed run* (*HOPAK-SQT
+       specification*, section Outline revision).
    * - R6
      - The loss count was registered at E6, in series after the forwarding
        select and the 32-bit subtract. With the 64-bit popcount alone at
@@ -95,18 +98,22 @@ shows it cannot come back.
      - medium
      - E6 registers the window bits that leave and the gap count. The
        popcount and all counter adds happen at E7.
-     - Placed timing at the slow corner in the first trial run, reporting
-       the loop and the counter stage.
+     - *Placement trial*, which reports the loop and the counter stage at
+       the slow corner, and *First routed run*, where the worst setup path is
+       a macro read (*HOPAK-SQT specification*, section Budgets).
    * - R7
      - Hold into ``A_ADDR``, ``B_ADDR`` and ``B_DIN`` is 0.91 to 1.09 ns at the
        slow corner for clock slews of 0.1 to 0.3 ns, not 0.85 ns. With the
        0.39 ns setup of a scan flop, the read path leaves about 1.1 ns, not
        1.4 ns.
      - low
-     - Budgets corrected. About 1.1 ns of delay cells go on those inputs, in
-       the address trunk before it fans out where possible, with room left at
-       the pin edges.
-     - Hold at the slow and fast corners in sign-off timing.
+     - Budgets corrected, and room left at the pin edges for about 1.1 ns of
+       delay cells. None were needed. The clock tree skews the macro clocks
+       against their registers, and with that skew every address and enable
+       net met the flow's 0.1 ns hold margin, so no delay cells went into the
+       address trunks.
+     - *First routed run*, in which sign-off meets hold with margin at the
+       slow and fast corners (*HOPAK-SQT specification*, section Budgets).
    * - R8
      - Three macros and two gaps are wider than half the core, so a row of
        five has no gap at the core centre. With the row centred, the gaps
@@ -114,7 +121,8 @@ shows it cannot come back.
      - low
      - Each row widens the gap between its second and third macro, and the
        north pins are placed from the real position of that gap.
-     - The floorplan check of pin sides and macro placement.
+     - The floorplan check in CI (pin sides and macro placement), and the
+       wide gap of the *Placement trial*.
    * - R9
      - A 1,518-byte frame is classified about 10 cycles in, but its bytes are
        added near cycle 100. A read-and-clear between the two gets the frame
@@ -123,14 +131,15 @@ shows it cannot come back.
      - None in hardware, because the length is known only at ``tlast``. The
        lag is stated in *HOPAK-SQT interface*, sections Byte counts and
        errored frames, and Commands.
-     - Bench host-command case, which allows the lag.
+     - Bench run ``commands``, which allows the lag.
    * - R10
      - With the pass-through stages under ``rst_n``, a core reset in
        mid-traffic zeroes the transmit bus of the traffic generator for as
        long as the reset lasts.
      - low
      - The pass-through stages have no reset.
-     - Bench pass-through case across a core reset.
+     - Every bench run checks the pass-through on each cycle, and
+       ``core_reset`` does so across core resets in mid-traffic.
 
 Found by model checking
 -----------------------
@@ -157,5 +166,5 @@ the fix is kept and must still fail (*HOPAK-SQT model checking*).
      - medium
      - The engine finishes a command whose request fell while it ran, but
        never raises the acknowledge for it.
-     - The classification model. A bench case with an AXI reset during a
-       command, followed at once by a new command.
+     - The classification model. Bench run ``axi_reset``, with an AXI reset
+       during a command followed at once by a new command.

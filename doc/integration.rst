@@ -2,13 +2,14 @@ HOPAK-SQT integration notes
 ===========================
 
 HOPAK-SQT is delivered as one hard block, ``hopak_sqt``, in two outlines. The
-``base`` outline is 3,850 x 1,925 um. The ``rev`` outline is the same block
-with a strip of 117 um removed along the north edge, so it is 3,850 x 1,808 um
-with the same origin in the south-west corner. The capture block to the north
-takes the strip when its deeper packet buffer is approved. Both outlines are
-signed off under the same limits, and the chip can take either. The figures
-here are the planned ones, and the outline sizes are estimates until the first
-synthesis fixes the core (see *HOPAK-SQT specification*, section Floorplan).
+``base`` outline is 3828.00 x 1939.14 um, as sized from synthesis and built in
+the *First routed run*. The ``rev`` outline is the same block with a strip of
+113.40 um removed along the north edge, so it is 3828.00 x 1825.74 um with the
+same origin in the south-west corner. It has not been built yet. The capture
+block to the north takes the strip when its deeper packet buffer is approved.
+Both outlines must pass sign-off under the same limits, and the chip can take
+either. *HOPAK-SQT specification*, sections Floorplan and Outline revision,
+derives both sizes.
 
 The ports and their behaviour are specified in *HOPAK-SQT interface*. These
 notes cover what the chip must provide around the block.
@@ -29,9 +30,10 @@ and paths between them are ordinary single-cycle paths with no synchronizer.
 Our constraints take both clocks as ideal and aligned at the pins, with an
 uncertainty of 0.3 ns for setup and 50 ps for hold. Any skew between the two
 clocks at our pins, together with the jitter of the generator, must fit in
-that uncertainty. Inside the block both trees are balanced to the same
-insertion delay, and the Liberty model includes that delay so the chip tree
-can be balanced against it.
+that uncertainty. Inside the block both trees reach their registers with the
+same mean latency, within 2 ps at slow (*HOPAK-SQT specification*, section
+Clock tree). The Liberty model includes that latency so the chip tree can be
+balanced against it.
 
 The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``
 with its transfers launched on the edges that ``axi_clk`` shares, so that the
@@ -79,8 +81,9 @@ scan                        18    south      between the MAC groups
 
 The south, east and west pins have the same coordinates in both outlines, and
 none lies in the strip that the revision removes. The north pins keep their
-order and x positions and move down with the north edge by 117 um. The pin
-files of both outlines are delivered, so the chip can route to either.
+order and x positions and move down with the north edge by the height of the
+strip. The pin files of both outlines are delivered, so the chip can route to
+either.
 
 Signals use Metal1 to Metal5. TopMetal2 is left free over the whole block for
 the chip, and the block uses TopMetal1 only for its supply straps.
@@ -114,12 +117,14 @@ Power
 -----
 
 The supply pins VDD and VSS are the TopMetal1 straps of the block. The chip
-grid connects to them from TopMetal2. Below them, Metal5 straps run across the
-standard-cell rows and the macros, and Metal1 rails feed the cells. We sign
-off static IR drop within 3% of 1.2 V (36 mV) on each rail, measured from the
-TopMetal1 pins. The drop of the chip grid up to those pins adds to ours, so
-the chip must keep its own share outside that budget. The activity for power
-analysis comes from the bench workload run with all four ports at full load.
+grid connects to them from TopMetal2. Below them, the Metal1 rails that feed
+the cells reach TopMetal1 by via stacks, and Metal5 straps over each SRAM join
+its Metal4 supply columns to TopMetal1. Metal5 carries no supply over the
+rows. We sign off static IR drop within 3% of 1.2 V (36 mV) on each rail,
+measured from the TopMetal1 pins. The drop of the chip grid up to those pins
+adds to ours, so the chip must keep its own share outside that budget. The
+activity for power analysis comes from the bench workload run with all four
+ports at full load.
 
 Scan
 ----
@@ -144,7 +149,9 @@ There are eight chains, stitched by location. With ``scan_mode`` 1 the reset
 pins drive the flops directly, bypassing the synchronizers, and the clock
 gates are held open while ``scan_en`` is 1. ``axi_clk`` flops sit behind a
 lockup latch, so both clocks can shift together. The chain lengths and the
-order of flops come from the scan netlist delivered with each outline.
+order of flops come from the scan netlist delivered with each outline, since
+``rev`` stitches its chains again. *HOPAK-SQT specification*, section Scan,
+gives those of ``base``.
 
 Hand-off views
 --------------

@@ -127,28 +127,30 @@ run to run, but it always has the shape given here.
 
    * - Configuration
      - Trace
-     - Bench case
+     - Bench run
    * - Forwarding from three older results (``FORWARD_DEPTH`` 3)
      - Two records of one stream enter 4 cycles apart, with bubbles or ops
        of the other stream between. The later record reads SEQ, FLAGS and
        WIN at the edge at which the earlier one writes them, and with no
        fourth result it takes the undefined read data. About 9 edges.
-     - Same-stream records 4 cycles apart, within the spacings 1 to 6.
+     - ``forwarding``, with same-stream records 4 cycles apart among the
+       spacings 1 to 6.
    * - Counters read at E3, as the plan had it before the review
        (``COUNTER_READ_EDGE`` 3)
      - A record or a clear of one stream is followed 5 cycles later by a
        record of the same stream. The later record reads the counters at the
        edge at which the earlier op writes them, so that update is lost, and
        a clear is undone (*HOPAK-SQT design review*, R1). About 12 edges.
-     - Same-stream records 5 cycles apart, and a clear followed by a record
-       5 cycles later.
+     - ``forwarding``, with same-stream records 5 cycles apart, and
+       ``commands``, with clears among records of their stream at periods of
+       2 to 7 cycles in every phase.
    * - Acknowledge not withheld (``WITHHOLD_STALE_ACKNOWLEDGE`` false)
      - The host writes a clear and the engine takes it. An AXI reset drops
        the request, and the host writes a new clear at once. The old clear
        finishes and raises the acknowledge, and the host completes its new
        command, which never ran (*HOPAK-SQT design review*, M1).
-     - AXI reset with a command in flight, followed at once by a new
-       command.
+     - ``axi_reset``, with an AXI reset during a command followed at once by
+       a new command.
 
 What the models leave out
 -------------------------

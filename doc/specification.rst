@@ -8,9 +8,13 @@ takes a record per cycle, looks up the state of its stream in SRAM, classifies
 the frame, writes the new state back and sends a 48-bit verdict to the capture
 block in the north. The host reads and clears streams over AXI4-Lite.
 
-The block is IHP SG13G2 at 103 MHz, with about 31,000 cells (an estimate until
-the first synthesis) and eleven 1024x32 two-port SRAMs. It is laid out flat as
-one level, ``hopak_sqt``. At this size a flat layout runs in minutes, and
+The block is IHP SG13G2 at 103 MHz, with eleven 1024x32 two-port SRAMs. The
+netlist from synthesis for the *First routed run* has 20,860 cells and 6,779
+flops at ``WINDOW_BITS`` = 64, a third under the requirements' figure of about
+31,000 cells. After layout it holds 31,692 cells, with the tie cells, port
+buffers, clock trees, scan-enable tree and hold cells added. Nothing was added
+to the design or cut from it to move either count. It is laid out flat as one
+level, ``hopak_sqt``. At this size a flat layout runs in minutes, and
 hardening the search units would only add abstracts and antenna work at their
 edges. We build it twice, as variant ``base`` in the full outline and as
 variant ``rev`` in the shorter outline that remains once the capture block
@@ -195,10 +199,12 @@ LATE
 BYTES_LO, BYTES_HI             64-bit byte count                     byte pipeline
 =============================  ====================================  ==================
 
-That makes N = 9 + WINDOW_BITS/32 macros, 10, 11 or 12. We plan on
-``WINDOW_BITS`` = 64 and N = 11, and fix the width after the first synthesis
-to the value that brings the design nearest 31,000 cells with 11 macros. The
-throughput does not depend on it.
+That makes N = 9 + WINDOW_BITS/32 macros, 10, 11 or 12. The width was to be
+the one that brings the design nearest 31,000 cells with 11 macros. Synthesis
+of all three widths brought none of them near it (*Synthesis and
+constraints*, section Window width). 96 comes nearest and still needs a
+twelfth macro, so we keep ``WINDOW_BITS`` = 64 and N = 11. The throughput
+does not depend on the width.
 
 Clocks, resets and modes
 ------------------------
@@ -230,49 +236,59 @@ pass-through has no valid and runs ungated.
 Floorplan
 ---------
 
-We size the core from the first synthesis:
+We size the core from synthesis:
+
+   cell area after layout = 1.2 x (synthesized area + scan growth)
 
    core area = 2 x (cell area after layout + N x 264,167 um2)
 
-with a width of twice the height. The cell area after layout is the
-synthesized area with scan flops plus 20% for the clock tree and repair. With
-the plan's estimate of 0.8 mm2 of cells and N = 11, the macros take 2.906 mm2,
-the core is 7.41 mm2, and the outline is 3,850 x 1,925 um at 50% utilization.
-The estimate is replaced by the measured area once synthesis has run, and the
-projection is checked on the first placed scan netlist before any pin position
-is fixed, because the revision keeps the side pins.
+with a width of twice the height, on whole rows and sites. The scan growth is
+the area that the scan twins add to the flops, and the extra 20% leaves room
+for the clock tree, hold cells and repair. For the netlist of the *Placement
+trial* that gives 1.2 x (467,452 + 98,413) = 679,038 um2 of cells. With 2.906
+mm2 for the 11 macros the core comes to 7.170 mm2, which the row and site grid
+makes 3787.68 x 1893.78 um (7.173 mm2). The projection came close. The trial
+placed about 634,000 um2 of cells, and the routed block holds 683,356 um2
+(*First routed run*), 0.6% over the projection. We checked it on that first
+placed netlist before any pin was fixed, because the revision keeps the side
+pins.
 
 A macro is 685.49 x 385.37 um. Five fit in a row with 40 um gaps (3,587 um of
-3,850 um), and six do not (4,313 um). From south to north:
+the 3,788 um core width), and six do not (4,313 um). From south to north,
+with the heights of the *First routed run*:
 
 ==================  ===========  ==================================================
 Band                Height (um)  Content
 ==================  ===========  ==================================================
-south band          about 800    port input registers at their pins, search units
+south band          828          port input registers at their pins, search units
                                  above their ports, FIFOs and both arbiters at the
                                  centre, BYTES_LO and BYTES_HI with the byte
                                  pipeline under the lower row's west half
 lower macro row     385          four state macros, MX, pins facing north, the
                                  fifth slot open at the centre for the op bus
-state channel       about 180    capture and transport registers along each macro's
+state channel       182          capture and transport registers along each macro's
                                  pin edge, classify and counter logic at the centre
 upper macro row     385          five state macros, R0, pins facing south
-north strip         about 120    standard cells only, ceded in the revision
+north strip         113          standard cells only, ceded in the revision
 ==================  ===========  ==================================================
 
 The nine state macros face the state channel. SEQ, FLAGS and WIN, which the
 loop reads, take the positions nearest the centre of the channel. A row of
 five has no gap at its exact centre, so each row widens the gap between its
 second and third macro. In the upper row this gap carries the verdict bus, and
-the north pins are placed above its real position (with the row centred, the
-gap lies about 360 um west of the core centre). At ``WINDOW_BITS`` = 96 the
-lower row is full and widens the same gap for the op bus.
+the north pins are placed above its real position. That is x = 1515.89 to
+1585.44 um, a gap of 69.55 um whose middle lies 363 um west of the core centre
+(*Placement trial*). At ``WINDOW_BITS`` = 96 the lower row is full and widens
+the same gap for the op bus.
 
 The 256-bit pass-through flies west to east over the upper macro row on
-Metal5, which the macros leave free, with its repeaters in the gaps of the
-row. Its first register sits by the west pins and its second by the east pins,
-and its pins lie at the upper row's height, below the north strip. This keeps
-it out of the south band, where the 512 MAC data bits converge.
+Metal5, which the macros leave free. No cell can stand over a macro, and the
+halos take the rows out of the 40 um gaps, so each bit gets one repeater
+fenced into the rows of the wide gap (*Placement trial*). The first register
+of each bit sits in a fenced column by the west pins and the second by the
+east pins, and the pins lie at the upper row's height, below the north strip.
+This keeps the bus out of the south band, where the 512 MAC data bits
+converge.
 
 =====  ==================================================  ====
 Edge   Ports                                               Pins
@@ -292,22 +308,28 @@ Outline revision
 ----------------
 
 The revision cedes a strip along the north edge that removes one tenth of the
-area free for standard cells. At the planned size the free area is 7.41 -
-2.906 = 4.51 mm2, so the strip is 0.451 mm2, or 117 um of the 3,850 um width.
-The revised core is 3,850 x 1,808 um (6.96 mm2) and runs at 53.2%, against the
-56% allowed. The margin is small. With the core fixed, the revision reaches
-56% when the placed cells grow to 0.99 mm2, about a quarter more than the area
-that sized the core. Sizing with 11 macros and then building with 12 would
-give 56.8%, which is why N follows ``WINDOW_BITS``.
+area free for standard cells:
 
-=========================  ===========  ===========
-Figure                     ``base``     ``rev``
-=========================  ===========  ===========
-outline (um)               3,850x1,925  3,850x1,808
-core area (mm2)            7.41         6.96
-utilization, estimate      50.0%        53.2%
-cells for 56%, estimate                 0.99 mm2
-=========================  ===========  ===========
+   strip height = 0.1 x (core area - N x 264,167 um2) / core width
+
+rounded up to whole rows of 3.78 um. That is 0.1 x (7.173 - 2.906) mm2 /
+3787.68 um = 112.7 um, or 30 rows, so the strip is 113.40 um high from
+y = 1803.06 um (*Placement trial*). The revised core is 3787.68 x 1780.38 um
+(6.744 mm2). It runs at 52.5% with the cells placed in the *Placement trial*
+and at 53.2% with those of the *First routed run*, against the 56% allowed.
+With the core fixed, the revision reaches 56% when the cells grow to 0.871
+mm2, 27% more than the routed block holds. The ``rev`` outline has not been
+built yet, so its column puts the cells of ``base`` on the revised core.
+
+=====================================  =================  =================
+Figure                                 ``base``           ``rev``
+=====================================  =================  =================
+core (um)                              3787.68x1893.78    3787.68x1780.38
+core area (mm2)                        7.173              6.744
+utilization, *Placement trial*         49.3%              52.5%
+utilization, *First routed run*        50.0%              53.2%
+cell area at 56%                                          0.871 mm2
+=====================================  =================  =================
 
 The revision is built from the frozen scan-inserted netlist of ``base`` and
 proved equivalent to it. Macro placement, cell placement, clock tree and scan
@@ -318,65 +340,151 @@ the lowered edge.
 Power grid
 ----------
 
-Standard cells take their supply from Metal1 rails. Metal5 straps run across
-the rows and macros and join the macros' Metal4 supply pins. TopMetal1 straps
-carry the supply pins of the block. Signals use Metal1 to Metal5, and nothing
-of ours is on TopMetal2, which belongs to the chip. Static IR drop must stay
-within 3% on VDD and on VSS, 36 mV of the 1.2 V supply.
+Standard cells take their supply from Metal1 rails, which reach the TopMetal1
+straps of the block by via stacks. Metal5 straps lie only over the SRAMs,
+where they join the macros' Metal4 supply columns to TopMetal1. We keep Metal5
+off the rows because it runs east to west like the rails, and the grid builder
+stops when no strap crosses them (*Placement trial*). TopMetal1 straps carry
+the supply pins of the block. Signals use Metal1 to Metal5, and nothing of
+ours is on TopMetal2, which belongs to the chip. Static IR drop must stay
+within 3% on VDD and on VSS, 36 mV of the 1.2 V supply. The grid analysis of
+the *Placement trial* estimates 0.33% on VDD and 0.20% on VSS, with every net
+toggling at 0.1 per cycle instead of the bench workload's activity.
 
 Clock tree
 ----------
 
-The tree for ``clk`` balances the 22 macro clock pins (A_CLK and B_CLK of
-eleven macros) against the capture registers next to them, since the read path
-has little room for skew (see Budgets). The ``axi_clk`` tree is balanced to
-the insertion delay of ``clk``. No buffer drives more than eight loads.
+The ``clk`` tree drives 6,419 sinks through 1,291 buffers, and the
+``axi_clk`` tree 383 sinks through 79. No clock net has a fanout above eight.
+At slow the mean latency at the registers is 2.317 ns for ``clk`` and 2.315
+ns for ``axi_clk``, the clock skew is 0.217 ns and the skew at the port
+registers 0.092 ns. The clock slew is 64 ps at typical (*First routed run*).
+The Liberty model carries the latency, so the chip can balance its tree
+against it.
+
+The tree does not balance the 22 macro clock pins (A_CLK and B_CLK of eleven
+macros) against their registers. At slow, BYTES_LO is clocked 0.60 ns early,
+SEQ 0.44 ns and DUPLICATE 0.42 ns, while IN_ORDER and LOSS are 0.13 ns late.
+We keep that skew because it favours the read paths, which bind, and eases
+hold into the macro inputs. It moved by up to 0.28 ns between two builds, so
+it must be read again after any netlist change.
 
 Scan
 ----
 
 Scan replaces all flops once the floorplan exists. Eight chains are stitched
 by location after a first global placement, from ``scan_in[7:0]`` to
-``scan_out[7:0]``. ``axi_clk`` flops sit behind a lockup latch, and no chain
-ends on the first stage of a synchronizer. Until the chains are stitched,
-``scan_out`` is tied low in the RTL.
+``scan_out[7:0]``, and hold 843 to 848 flops each (*First routed run*). The
+383 ``axi_clk`` flops form the tail of chain 2 behind one lockup latch, and no
+chain ends on the first stage of a synchronizer. ``scan_en`` reaches the flops
+through a buffer tree 4 deep that timing repair leaves alone (*Placement
+trial*). ``scan_out`` is tied low in the RTL, and the layout connects the
+chains.
 
 Budgets
 -------
 
-The clock uncertainty is 0.3 ns for setup and 50 ps for hold. Figures marked
-as estimates come from the plan and are replaced by placed timing.
+The clock uncertainty is 0.3 ns for setup and 50 ps for hold. Budgets are at
+the slow corner (1.08 V, 125 C).
 
-=====================================  ======================================================
-Path                                   Budget at slow, 1.08 V, 125 C
-=====================================  ======================================================
-SRAM read to capture register          9.71 - 0.3 - 7.84 clock-to-output (0.2 ns clock slew,
-                                       5% derate) - 0.39 scan flop setup = 1.18 ns of wire
-                                       and skew
-classify loop                          9.71 - 0.3 - 0.39 = 9.02 ns, estimate 7.3 ns
-counter stage                          9.02 ns, estimate 7.1 ns
-MAC pin to input register              9.71 - 3.9 - 0.3 = 5.51 ns
-pass-through pin to register           9.71 - 4.9 - 0.3 = 4.51 ns, the same out
-pass-through middle segment (3.8 mm)   one full cycle
-verdict register to north pin          9.71 - 4.4 - 0.3 = 5.01 ns
-AXI4-Lite pin to register              19.42 - 8.7 - 0.3 = 10.42 ns, the same out
-latency                                8 of 11 cycles without contention
-throughput                             one record per cycle, sustained
-=====================================  ======================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 38 18 18
 
-Hold into ``A_ADDR``, ``B_ADDR`` and ``B_DIN`` is 0.3 to 0.44 ns at the fast
-corner and 0.91 to 1.09 ns at the slow corner for clock slews of 0.1 to 0.3
-ns. Those inputs therefore get about 1.1 ns of delay cells, placed in the
-address trunk before it fans out where possible, and room for them is left at
-the macros' pin edges.
+   * - Path
+     - Budget
+     - Measured
+     - Run
+   * - SRAM read to capture register
+     - 9.71 - 0.3 - 7.847 clock-to-output - 0.325 setup = 1.24 ns of wire
+       and skew
+     - +1.143 ns
+     - *First routed run*
+   * - classify loop
+     - 9.71 - 0.3 - 0.39 scan flop setup = 9.02 ns
+     - 7.30 ns, +1.62 ns
+     - *Placement trial*
+   * - counter stage
+     - 9.02 ns
+     - 7.80 ns, +1.24 ns
+     - *Placement trial*
+   * - MAC pin to input register
+     - 9.71 - 3.9 - 0.3 = 5.51 ns
+     - met
+     - *First routed run*
+   * - pass-through pin to register
+     - 9.71 - 4.9 - 0.3 = 4.51 ns, the same out
+     - met
+     - *First routed run*
+   * - pass-through middle segment (3.8 mm)
+     - one full cycle
+     - met
+     - *First routed run*
+   * - verdict register to north pin
+     - 9.71 - 4.4 - 0.3 = 5.01 ns
+     - met
+     - *First routed run*
+   * - AXI4-Lite pin to register
+     - 19.42 - 8.7 - 0.3 = 10.42 ns, the same out
+     - met
+     - *First routed run*
+   * - scan shift
+     - one 40 ns cycle
+     - +3.61 ns
+     - *First routed run*
+   * - hold
+     - positive after 50 ps uncertainty, slow and fast
+     - +0.273 ns at slow, +0.093 ns at fast
+     - *First routed run*
+   * - latency
+     - 8 of 11 cycles without contention
+     - 8 cycles
+     - bench run ``latency``
+   * - throughput
+     - one record per cycle, sustained
+     - 1.0 record per cycle
+     - bench run ``workload``
+
+The worst setup path of the routed block is a FLAGS read into its capture
+register, with the clock-to-output and setup in the table, so every path
+marked met has at least 1.143 ns to spare. Timing in the routed run is the
+sign-off command's own, on its own extraction with 5% derate.
+
+Hold into ``A_ADDR``, ``B_ADDR`` and ``B_DIN`` needs 0.3 to 0.44 ns at the
+fast corner and 0.91 to 1.09 ns at the slow corner for clock slews of 0.1 to
+0.3 ns. Room is left at the macros' pin edges for about 1.1 ns of delay cells
+on those inputs. With the macro clocks skewed as described under Clock tree,
+every macro address and enable net met the flow's 0.1 ns hold margin after the
+tree, so no delay cells went into the address trunks. The worst hold check at
+fast is a write data input of SEQ.
 
 Verification
 ------------
 
 The self-checking testbench and its reference model are written from
-*HOPAK-SQT interface* alone, independently of the RTL. Its workload run prints
-``FIGURE records_per_cycle`` over a saturated window, and a run without
-contention prints ``FIGURE verdict_latency_cycles``.
+*HOPAK-SQT interface* alone, independently of the RTL. The bench has twelve
+runs: ``workload``, ``latency``, ``signature``, ``classify``, ``forwarding``,
+``commands``, ``core_reset``, ``axi_reset``, ``errored``, ``overflow``,
+``registers`` and ``mixed``. Together they take about 5 s in Verilator. The
+workload run prints ``FIGURE records_per_cycle`` over a saturated window, and
+the latency run, which has no contention, prints
+``FIGURE verdict_latency_cycles``. Coverage and mutants come from the function
+sign-off that CI runs, and the scan shift flush is one of the project's own
+checks in CI.
+
+==================================  =====================================
+Check                               Result
+==================================  =====================================
+bench, twelve runs                  all pass
+line coverage                       100% (513 of 513)
+branch coverage                     99.5% (184 of 185)
+mutants caught, all                 26 of 30
+mutants caught, control             18 of 20
+scan shift flush                    passes on all eight chains
+==================================  =====================================
+
+The one branch not reached is the ``scan_mode`` bypass of the reset
+synchronizer, which the functional bench never selects.
 
 The classification rule and the pipeline's forwarding are model-checked
 (*HOPAK-SQT model checking*). Writing the models settled these points of the
