@@ -143,6 +143,8 @@ foreach inst $srams {
 # Over the macros no cell can stand, so each bit gets one buffer in the upper row's wide gap at
 # its own pin's height, fenced there. It splits the 3.8 mm wire into two that the repair can
 # meet, and is kept from the placer's buffer removal.
+# Its output net takes a name of its own, since a Verilog module cannot hold a wire and an
+# instance of one name; the same holds for the nets that the scan stitch creates.
 set gap_x [expr {($wide_gap_low + $wide_gap_high) / 2.0}]
 set region [odb::dbRegion_create $block pass_through_repeaters]
 $region setRegionType EXCLUSIVE
@@ -158,7 +160,7 @@ foreach flop [find_insts *u_pass_through.east_stage*] {
   set far_net [$data getNet]
   set name pass_through_repeater_$bit
   set repeater [odb::dbInst_create $block $repeater_master $name]
-  set near_net [odb::dbNet_create $block $name]
+  set near_net [odb::dbNet_create $block ${name}_out]
   $data disconnect
   $data connect $near_net
   [$repeater findITerm X] connect $near_net

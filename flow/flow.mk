@@ -10,12 +10,15 @@ PLACE_DENSITY ?= 0.6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: floorplan global-place place global-route layout-reports layout-picture \
-	check-floorplan check-floorplan-bad layout-inputs
+	check-floorplan check-floorplan-bad layout-inputs clock-tree route gds routed-picture signoff
 
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 global-place: $(LAYOUT_DIR)/5_scan_stitch.odb
 place: $(LAYOUT_DIR)/6_place.odb
 global-route: $(LAYOUT_DIR)/7_global_route.odb
+clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
+route: $(LAYOUT_DIR)/9_route.odb
+gds: $(LAYOUT_DIR)/final.gds
 
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_NETLIST=$(LAYOUT_NETLIST) SYNTH_AREA=$(SYNTH_AREA) \
@@ -55,6 +58,29 @@ $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
 $(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_scan_stitch.odb))
 $(eval $(call layout_stage,7_global_route,global_route,$(LAYOUT_DIR)/6_place.odb))
+$(eval $(call layout_stage,8_clock_tree,clock_tree,$(LAYOUT_DIR)/6_place.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
+$(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_clock_tree.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
+$(eval $(call layout_stage,final,finish,$(LAYOUT_DIR)/9_route.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(PLATFORM_DIR)/rcx_patterns.rules))
+
+# GDS from the routed DEF, with the kit's own layouts of the cells and the SRAM
+PYTHON_EXE ?= python3
+CELL_GDS ?= $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS ?= $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MACRO).gds
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(CELL_GDS) $(SRAM_GDS)
+	set -o pipefail; $(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/final.def --map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+		--top hopak_sqt --out $@ 2>&1 | tee $(LAYOUT_DIR)/final_gds.log
+
+# a small picture of the routed layout, drawn from the GDS and cut to eight colours
+ROUTED_PNG ?= $(LAYOUT_DIR)/hopak_sqt_routed.png
+routed-picture: $(LAYOUT_DIR)/final.gds
+	$(PYTHON_EXE) flow/gds_picture.py --gds $< --out $(LAYOUT_DIR)/routed_full.png --width 1000
+	convert $(LAYOUT_DIR)/routed_full.png -colors 8 -strip $(ROUTED_PNG)
+
+# sign-off of the base outline, rebuilt from synthesis to GDS first
+SIGNOFF_CORES ?= 8
+signoff: $(LAYOUT_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # timing, congestion and utilization of the placed design
 layout-reports: $(LAYOUT_DIR)/6_place.odb $(LAYOUT_DIR)/7_global_route.odb

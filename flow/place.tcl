@@ -2,6 +2,27 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 5_scan_stitch
+
+# port buffers
+# Every port that switches gets a buffer of its own between its pin and the logic. The
+# buffers of the pass-through pins join the fence of their stage, whose column covers those
+# pins, and scan_mode, which the functional constraints hold constant, is buffered by hand.
+set block [ord::get_db_block]
+buffer_ports -inputs -outputs
+foreach {pattern fence} {tx_in_data* pass_through_west_stage tx_out_data* pass_through_east_stage} {
+  set group [$block findGroup $fence]
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        $group addInst [$iterm getInst]
+      }
+    }
+  }
+}
+insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets scan_mode] -buffer_name scan_mode_port -net_name scan_mode_port
 estimate_parasitics -placement
 
 repair_design

@@ -169,7 +169,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [$lockup findITerm RESET_B] connect $tie_net
     [$lockup findITerm GATE_N] connect [[$last findITerm CLK] getNet]
     [$lockup findITerm D] connect $previous
-    set previous [odb::dbNet_create $block scan_lockup_$chain]
+    set previous [odb::dbNet_create $block scan_lockup_${chain}_out]
     [$lockup findITerm Q] connect $previous
     lassign [location $last] x y
     foreach cell [list $lockup $tie] {
@@ -346,7 +346,7 @@ while {[llength $items] > 8} {
   foreach group [bisect $items] {
     set name scan_en_tree_${depth}_$index
     set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm X] connect $net
     [$buffer findITerm A] connect $scan_enable
     foreach item $group {

@@ -114,13 +114,32 @@ proc check_layout {} {
   set block [ord::get_db_block]
 
   # endpoints
+  # Once the tree is built, the layout tool's check also lists the input ports that drive
+  # nothing (unused AXI4-Lite address and write data bits), which OpenROAD's does not. Those
+  # are left out here.
   set report $::layout_dir/unconstrained.rpt
   check_setup -verbose -unconstrained_endpoints > $report
-  if {[file size $report] > 0} {
-    set file [open $report]
-    puts [read $file]
-    close $file
-    error "unconstrained endpoints, listed in $report"
+  set file [open $report]
+  set listed [split [string trim [read $file]] \n]
+  close $file
+  set unconstrained {}
+  foreach line $listed {
+    set name [string trim $line]
+    if {$name eq {} || [string match Warning:* $name]} {
+      continue
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        continue
+      }
+    }
+    lappend unconstrained $name
+  }
+  if {[llength $unconstrained]} {
+    puts [join $unconstrained \n]
+    error "[llength $unconstrained] unconstrained endpoints, listed in $report"
   }
 
   # macros
