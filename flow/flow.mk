@@ -77,10 +77,15 @@ routed-picture: $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) flow/gds_picture.py --gds $< --out $(LAYOUT_DIR)/routed_full.png --width 1000
 	convert $(LAYOUT_DIR)/routed_full.png -colors 8 -strip $(ROUTED_PNG)
 
-# sign-off of the base outline, rebuilt from synthesis to GDS first
+# sign-off of the base outline, rebuilt from synthesis to GDS first, then the project's own checks
 SIGNOFF_CORES ?= 8
 signoff: $(LAYOUT_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	exit $$status
 
 # timing, congestion and utilization of the placed design
 layout-reports: $(LAYOUT_DIR)/6_place.odb $(LAYOUT_DIR)/7_global_route.odb

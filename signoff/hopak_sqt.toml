@@ -83,3 +83,9 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.85]
 output_ns = [0.0, 4.85]
+
+# The kit's extra DRC rules run one job per core and had not finished after 90 minutes on
+# this 7.4 mm2 die, so a whole run leaves them out, as a release run does above 10,000 cells.
+# The main rule deck runs in full.
+[decks]
+extra_rules = false

@@ -1,0 +1,62 @@
+Testbench, coverage and mutants
+===============================
+
+The twelve runs of the testbench were taken through the sign-off command's
+function checks by ``bash .ci/run`` on a clean clone of commit a75d4de, as CI
+does. The runs take about 4 s together in Verilator, and about 11 s in the
+four-state simulator. All 120 runs from random starts (seeds 1 to 10, every
+run) passed as well.
+
+::
+
+    PASS  bench        16 of 16 items passed, 38 s
+    PASS  coverage     3 of 3 items passed, 40 s
+    PASS  mutants      2 of 2 items passed, 163 s
+    figures: bench_records_per_cycle=1 bench_verdict_latency_cycles=8
+
+=======================  ==============  ========================================
+Figure                   Bar             Result
+=======================  ==============  ========================================
+lines                    90%             100%, 513 of 513
+branches                 90%             99.5%, 184 of 185
+mutants, all modules     26 of 30        26 of 30
+mutants, control logic   14 of 20        18 of 20
+=======================  ==============  ========================================
+
+The one branch not reached is the ``scan_mode`` arm of the reset
+synchronizer's output select. The functional runs hold ``scan_mode`` at 0,
+and the scan shift flush (``make scan-shift``), which does drive it, runs on
+the layout's netlist rather than on the RTL. No exclusion was added.
+
+How the score was reached
+-------------------------
+
+The first draw caught 24 of 30. The survivors that a specified behaviour could
+expose got tests: two complete signatures whose last bytes fall in one beat
+(the lowest must win with its own fields), a ``tkeep`` hole in each of the
+ten signature bytes at every start position, and exact prediction of both FIFO
+sets and both arbiters, so ``RECORD_DROPS``, ``FRAME_END_DROPS`` and the byte
+counts are checked to the frame under overflow. That took the score to 26 of
+30 and 18 of 20. The margin over the bar is nil in the first draw. Other
+seeds of the same draw scored 29 of 30 (seeds 2 and 4).
+
+Survivors
+---------
+
+Each was compared with the unmodified design at every port over all twelve
+runs, and none changed an output.
+
+====  ==========================================================  ==========================================================
+No.   Mutant                                                      Why no test reaches it
+====  ==========================================================  ==========================================================
+0     byte pipeline: a forwarding source's valid stuck at 1       an idle slot holds the last operation's stream and count,
+                                                                  which the memory already holds
+11    a statistics counter's clock gate clocked on the other      the counter moves half a cycle early; the specification
+      edge                                                        gives no cycle in which a read must see an increment
+22    search unit: ``frame_end_valid`` never reset                a reset at every stage of a frame in flight changed
+                                                                  nothing outside
+25    byte pipeline: write enable stuck on for reads              rewrites the value the memory already holds
+100   classify pipeline: ``result_valid`` never reset             as for 22
+105   sweep counter bit 8 inverted                                every stream is still cleared and tracking starts on
+                                                                  time; nothing outside sees the sweep's order
+====  ==========================================================  ==========================================================
