@@ -43,6 +43,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into eight chains in the layout flow"
 
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_2"]
+reason = "lockup latch between the clk and axi_clk flops of scan chain 2, so the chain crosses the two trees without a hold race in shift"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb",
+         "s_axi_wdata[2]", "s_axi_wdata[3]", "s_axi_wdata[4]", "s_axi_wdata[5]", "s_axi_wdata[6]",
+         "s_axi_wdata[7]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]",
+         "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[26]",
+         "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are whole words: address bits 1:0 and the byte strobes are ignored, and COMMAND, the only writable register, uses data bits 1:0 and 25:16"
+
 # Shift mode times every port at 25 MHz; the tester holds the functional ports still
 # and applies scan_in and strobes scan_out a quarter period from the edge.
 [[timing.port]]
