@@ -9,7 +9,7 @@ the frame, writes the new state back and sends a 48-bit verdict to the capture
 block in the north. The host reads and clears streams over AXI4-Lite.
 
 The block is IHP SG13G2 at 103 MHz, with eleven 1024x32 two-port SRAMs. The
-netlist from synthesis for the *First routed run* has 20,860 cells and 6,779
+netlist from synthesis for the *First routed run* has 20,750 cells and 6,779
 flops at ``WINDOW_BITS`` = 64, a third under the requirements' figure of about
 31,000 cells. After layout it holds 31,692 cells, with the tie cells, port
 buffers, clock trees, scan-enable tree and hold cells added. Nothing was added
@@ -502,3 +502,12 @@ design:
   clears and the counter select one cycle behind, gives each op the state
   left by the op before it of its stream. Three results are not enough, and
   neither are four if the counters are read at E3.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c71afad, the last commit that changed ``rtl/``.
+The base layout, its sign-off runs and the revised outline are built from it.
+An RTL change after the freeze needs a reason from a report, a review finding
+or a failing test, and is made as an ECO patch so the frozen design still
+rebuilds.

@@ -1,0 +1,31 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.3 ns setup uncertainty; hold is the
+worst of the slow and fast corners. Area is standard-cell area. A dash means
+the stage did not produce the figure.
+
+=================================  =======  ==============  =========  =====  =========  ========  =========  ==============
+Run                                Commit   Stage reached   WNS (ns)   TNS    Hold (ns)  Overflow  DRC        Area (um2)
+=================================  =======  ==============  =========  =====  =========  ========  =========  ==============
+`Synthesis and constraints`_       fcaef19  synthesis       +1.43      0      \-         \-        \-         466,830
+`Placement trial`_                 3d174ef  global route    +1.16      0      \-         0         \-         633,986
+`First routed run`_                11d22ee  GDS             +1.143     0      +0.093     0         0          683,356
+`Sign-off of the base outline`_    5ddf2d4  SIGNOFF PASS    +1.143     0      +0.093     0         0          683,356
+=================================  =======  ==============  =========  =====  =========  ========  =========  ==============
+
+.. _Synthesis and constraints: synthesis.rst
+.. _Placement trial: placement-trial.rst
+.. _First routed run: backend-first.rst
+.. _Sign-off of the base outline: signoff-base.rst
+
+The synthesis figure is the netlist's own estimate with ideal clocks and no
+wires. The placement trial's WNS comes from the placed design with ideal
+clocks. The routed run's timing, hold and DRC come from the sign-off command
+on the final database, with its own extraction.
+
+The testbench, coverage and mutant figures are in `Testbench, coverage and
+mutants <verification.rst>`_. ``signoff.csv`` is written by ``signoff run
+--record`` and holds the main figures of the last whole sign-off, which later
+runs are compared with.
