@@ -2,16 +2,16 @@
 POPPY_BUILD = $(BUILD)/bench/poppy
 POPPY_SEED ?= 1
 
-.PHONY: bench-poppy bench-poppy-one
+.PHONY: bench-four-state bench-four-state-one
 
-bench-poppy:
+bench-four-state:
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(MAKE) --no-print-directory bench-poppy-one RUN=$$run || failed=1; \
+	  $(MAKE) --no-print-directory bench-four-state-one RUN=$$run || failed=1; \
 	done; \
 	exit $$failed
 
-bench-poppy-one:
+bench-four-state-one:
 	@mkdir -p $(POPPY_BUILD)
 	@printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(POPPY_BUILD)/files.f
 	@start=$$(date +%s.%N); \
