@@ -13,7 +13,6 @@ module hopak_byte_arbiter
   input  logic                          request_valid,
   input  op_kind_t                      request_kind,
   input  logic [STREAM_BITS-1:0]        request_stream,
-  output logic                          request_taken,
   output logic                          op_valid,
   output byte_op_t                      op
 );
@@ -44,7 +43,6 @@ module hopak_byte_arbiter
   assign any_head = |head_valid;
   assign serve_heads = !sweep_valid && any_head;
   assign pop = serve_heads ? grant : '0;
-  assign request_taken = request_valid && !sweep_valid && !any_head;
   assign load_op = sweep_valid || any_head || request_valid;
 
   // next op

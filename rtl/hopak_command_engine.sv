@@ -1,9 +1,10 @@
 // Core side of the host command handshake. A request from the AXI side is taken
 // once tracking is set, its kind and stream are latched, and a stream command is
-// issued to the classify and byte pipelines while CLEAR_STATISTICS becomes a clear
-// pulse. Read results are held for the AXI side, and the acknowledge is raised only
-// if the request stayed high until the command finished, so a command cut short by
-// an AXI reset runs to its end without answering the next one.
+// issued to the classify and byte pipelines in one cycle while CLEAR_STATISTICS
+// becomes a clear pulse. Read results are held for the AXI side, and the
+// acknowledge is raised only if the request stayed high until the command
+// finished, so a command cut short by an AXI reset runs to its end without
+// answering the next one.
 module hopak_command_engine
   import hopak_pkg::*;
 (
@@ -20,15 +21,11 @@ module hopak_command_engine
   input  logic [STREAM_BITS-1:0] command_stream,
   output logic                   command_acknowledge,
 
-  // requests into both pipelines
-  output logic                   classify_request_valid,
-  output op_kind_t               classify_request_kind,
-  output logic [STREAM_BITS-1:0] classify_request_stream,
-  input  logic                   classify_request_taken,
-  output logic                   byte_request_valid,
-  output op_kind_t               byte_request_kind,
-  output logic [STREAM_BITS-1:0] byte_request_stream,
-  input  logic                   byte_request_taken,
+  // one request into both pipelines
+  input  logic                   pipelines_idle,
+  output logic                   request_valid,
+  output op_kind_t               request_kind,
+  output logic [STREAM_BITS-1:0] request_stream,
 
   // results of both pipelines
   input  logic                   classify_result_valid,
@@ -50,6 +47,7 @@ module hopak_command_engine
 
   logic                   running;
   logic                   request_dropped;
+  logic                   request_pending;
   logic                   classify_waiting;
   logic                   byte_waiting;
   command_kind_t          operation_kind;
@@ -82,24 +80,23 @@ module hopak_command_engine
     end
   end
 
-  // pipeline requests and their results
+  // The op enters both pipelines in the same cycle, and only in a cycle in which no
+  // record or frame end waits at either arbiter. A frame classified after a clear
+  // then also has its bytes added after it, because its frame end can never be
+  // queued ahead of its own record.
+  assign request_valid = request_pending && pipelines_idle;
+
+  // pipeline request and results
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      classify_request_valid <= 1'b0;
-      byte_request_valid <= 1'b0;
+      request_pending <= 1'b0;
       classify_waiting <= 1'b0;
       byte_waiting <= 1'b0;
     end else begin
       if (take_stream_command) begin
-        classify_request_valid <= 1'b1;
-      end else if (classify_request_taken) begin
-        classify_request_valid <= 1'b0;
-      end
-
-      if (take_stream_command) begin
-        byte_request_valid <= 1'b1;
-      end else if (byte_request_taken) begin
-        byte_request_valid <= 1'b0;
+        request_pending <= 1'b1;
+      end else if (pipelines_idle) begin
+        request_pending <= 1'b0;
       end
 
       if (take_stream_command) begin
@@ -162,10 +159,8 @@ module hopak_command_engine
     endcase
   end
 
-  assign classify_request_kind = operation_op;
-  assign classify_request_stream = operation_stream;
-  assign byte_request_kind = operation_op;
-  assign byte_request_stream = operation_stream;
+  assign request_kind = operation_op;
+  assign request_stream = operation_stream;
 
   // held results, loaded for READ and READ_CLEAR
   logic operation_reads;

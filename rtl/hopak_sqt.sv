@@ -206,15 +206,13 @@ module hopak_sqt
     );
   end
 
-  // host command requests into both pipelines
-  logic                   classify_request_valid;
-  op_kind_t               classify_request_kind;
-  logic [STREAM_BITS-1:0] classify_request_stream;
-  logic                   classify_request_taken;
-  logic                   byte_request_valid;
-  op_kind_t               byte_request_kind;
-  logic [STREAM_BITS-1:0] byte_request_stream;
-  logic                   byte_request_taken;
+  // host command request into both pipelines
+  logic                   pipelines_idle;
+  logic                   request_valid;
+  op_kind_t               request_kind;
+  logic [STREAM_BITS-1:0] request_stream;
+
+  assign pipelines_idle = !(|record_head_valid) && !(|frame_end_head_valid);
 
   // classify path
   logic         classify_op_valid;
@@ -229,10 +227,9 @@ module hopak_sqt
     .pop             (record_pop),
     .sweep_valid     (sweep_valid),
     .sweep_stream    (sweep_stream),
-    .request_valid   (classify_request_valid),
-    .request_kind    (classify_request_kind),
-    .request_stream  (classify_request_stream),
-    .request_taken   (classify_request_taken),
+    .request_valid   (request_valid),
+    .request_kind    (request_kind),
+    .request_stream  (request_stream),
     .op_valid        (classify_op_valid),
     .op              (classify_op)
   );
@@ -275,10 +272,9 @@ module hopak_sqt
     .pop             (frame_end_pop),
     .sweep_valid     (sweep_valid),
     .sweep_stream    (sweep_stream),
-    .request_valid   (byte_request_valid),
-    .request_kind    (byte_request_kind),
-    .request_stream  (byte_request_stream),
-    .request_taken   (byte_request_taken),
+    .request_valid   (request_valid),
+    .request_kind    (request_kind),
+    .request_stream  (request_stream),
     .op_valid        (byte_op_valid),
     .op              (byte_op)
   );
@@ -338,14 +334,10 @@ module hopak_sqt
     .command_kind            (command_kind),
     .command_stream          (command_stream),
     .command_acknowledge     (command_acknowledge),
-    .classify_request_valid  (classify_request_valid),
-    .classify_request_kind   (classify_request_kind),
-    .classify_request_stream (classify_request_stream),
-    .classify_request_taken  (classify_request_taken),
-    .byte_request_valid      (byte_request_valid),
-    .byte_request_kind       (byte_request_kind),
-    .byte_request_stream     (byte_request_stream),
-    .byte_request_taken      (byte_request_taken),
+    .pipelines_idle          (pipelines_idle),
+    .request_valid           (request_valid),
+    .request_kind            (request_kind),
+    .request_stream          (request_stream),
     .classify_result_valid   (classify_result_valid),
     .result_expected         (result_expected),
     .result_flags            (result_flags),
