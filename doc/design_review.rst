@@ -131,7 +131,8 @@ shows it cannot come back.
      - None in hardware, because the length is known only at ``tlast``. The
        lag is stated in *HOPAK-SQT interface*, sections Byte counts and
        errored frames, and Commands.
-     - Bench run ``commands``, which allows the lag.
+     - Bench run ``commands``, which allows this lag and no other split
+       (see R13).
    * - R10
      - With the pass-through stages under ``rst_n``, a core reset in
        mid-traffic zeroes the transmit bus of the traffic generator for as
@@ -168,3 +169,87 @@ the fix is kept and must still fail (*HOPAK-SQT model checking*).
        never raises the acknowledge for it.
      - The classification model. Bench run ``axi_reset``, with an AXI reset
        during a command followed at once by a new command.
+
+Second review
+-------------
+
+After the base outline was signed off, the plan was reviewed once more
+against the requirements, again by working cases through it. All four cases
+below hold for the plan as written. Three were already handled by the
+design, and one (R13) was a fault of the RTL as well, fixed by moving the
+RTL freeze (*HOPAK-SQT specification*, section RTL freeze). Each has a
+directed bench check, and each check was seen to fail on an RTL copy that
+has the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R11
+     - A READ_CLEAR of stream 5 waits while records fill every read cycle.
+       An AXI reset drops its request, and the host then writes a command
+       for stream 9 while the acknowledge is still low, so the request rises
+       again. When the old command ends, its acknowledge completes the new
+       one. Stream 5's counters come back as stream 9's, and the clear of
+       stream 9 never runs.
+     - medium
+     - Already in the design (M1 above). The engine withholds the
+       acknowledge of a command whose request fell, and looks at the
+       request again only after that command has ended. The interface now
+       states that a command after an AXI reset gets only its own result.
+     - Bench run ``axi_reset``, in which the two streams hold different
+       counters and bytes and the second command is written while the first
+       waits. It fails when the withheld acknowledge is removed.
+   * - R12
+     - The plan gives a clock-edge reset only to the request and the
+       acknowledge. If the command register cleared at once, an AXI reset
+       3 ns after the edge that raises a clear of stream 700 would leave the
+       request high with stream 0 until the next ``axi_clk`` edge, and the
+       core, sampling at 9.71 ns, would clear stream 0. A core reset that
+       zeroed the held results while the acknowledge is high would give the
+       host false zeros.
+     - medium
+     - Already in the design. The command register takes its reset on an
+       ``axi_clk`` edge and is written only while BUSY is 0, the engine
+       copies kind and stream when it takes a request, and the held results
+       have no reset. Stated in the specification (Host commands) and the
+       interface (Resets).
+     - Bench run ``axi_reset`` (AXI resets 1 to 17 ns after the edge that
+       takes a CLEAR, and in the next cycles, with other streams checked)
+       and ``core_reset`` (54 core resets between edges around the end of a
+       READ). They fail with a command register that clears at once to a
+       CLEAR, and with results zeroed by a core reset.
+   * - R13
+     - The classify pipeline takes a clear of stream 7 at cycle T while the
+       byte pipeline is busy with frame ends until T+3. A stream 7 frame
+       with its signature in its last beat is classified at T+1, after the
+       clear, but its frame end goes ahead of the waiting clear and adds its
+       bytes at T+2, which the clear at T+4 erases. The stream shows the
+       frame and not its bytes, for good.
+     - high
+     - The engine sends the op to both pipelines in one cycle, only when no
+       record FIFO and no frame-end FIFO has an entry or an arrival. A
+       frame end is never queued ahead of its own record, so a frame
+       counted after a clear has its bytes after it too.
+     - Bench run ``commands``, with 80 READ_CLEARs of such a stream against
+       bunched frame ends on the other ports, each checked for bytes equal
+       to the frame length times the frames counted. The RTL before the fix
+       fails it (900 bytes for 16 frames of 60).
+   * - R14
+     - The plan suppresses only the record and the verdict of a frame that
+       arrives during the sweep. A 1,500-byte frame that starts in the sweep
+       and completes its signature 20 cycles before its end, with its last
+       beat 80 cycles after, would still add its bytes, so the stream holds
+       1,500 bytes and no frame until a clear.
+     - medium
+     - Already in the design. A search unit decides at a frame's first beat
+       whether tracking is on and otherwise ignores the whole frame,
+       including its frame end and error count. The interface now states it.
+     - Bench run ``core_reset``, with such frames (one errored) and frames
+       whose signature completes just after the sweep, each read back. It
+       fails when the search unit decides beat by beat.

@@ -162,8 +162,9 @@ empty FIFO and wins arbitration goes through without delay. The byte arbiter
 serves the frame-end FIFOs one frame end per cycle in the same round-robin
 order, with its own last-served port (port 0 first after a reset), and a
 frame end that meets an empty FIFO and wins goes through in the same way. A
-host command enters a pipeline only in a cycle in which that pipeline has no
-record or frame end to serve.
+host command enters both pipelines in the same cycle, and only in a cycle in
+which no record and no frame end waits at either arbiter. While records or
+frame ends arrive in every cycle, a command waits.
 
 Byte counts and errored frames
 ------------------------------
@@ -236,13 +237,21 @@ RESULT_* registers hold the last READ or READ_CLEAR until the next one, and
 are read as 0 after an AXI reset. A command waits while the core is in reset
 or sweeping, and runs once TRACKING is set.
 
-A stream command enters the classify pipeline and the byte pipeline in idle
-cycles of each. In each pipeline it sees every record that was classified
-before it and none after it, so a READ_CLEAR together with the counters read
-later always adds up to every record of the stream. A record that follows a
-CLEAR, however closely, sees a new stream and gets the class FIRST. The two
-pipelines take the command at different cycles, so the byte count can be
-split from the frame counters by frames in flight.
+A stream command enters the classify pipeline and the byte pipeline in the
+same cycle, as stated under arbitration. In each pipeline it sees every
+record that was classified before it and none after it, so a READ_CLEAR
+together with the counters read later always adds up to every record of the
+stream. A record that follows a CLEAR, however closely, sees a new stream and
+gets the class FIRST.
+
+The byte count splits at the same point. The bytes of a frame whose verdict
+comes after the command are always added after it. The bytes of a frame whose
+verdict comes before the command are added before it if the frame's last beat
+had arrived when the command entered, and after it otherwise. That is the lag
+of one frame per port stated above, and no other split can occur. For
+example, if every frame of stream 7 carries its signature in its last beat,
+each READ_CLEAR of stream 7 returns a byte count equal to the sum of the
+lengths of exactly the frames counted in the counters it returns.
 
 Where requests meet
 -------------------
@@ -265,8 +274,12 @@ Resets
 ``rst_n`` resets the core alone. While it is low and until tracking starts,
 no record, verdict or byte count is made, the FIFOs and pipelines are empty,
 and the statistics read 0. When it rises, the core runs a 1,024-cycle sweep
-that zeroes every stream, then sets TRACKING. Frames whose first beat
-arrives before TRACKING is set are ignored up to their ``tlast``. A frame in
+that zeroes every stream, then sets TRACKING. A frame whose first beat
+arrives before TRACKING is set is ignored whole, up to its ``tlast``. It
+gives no record, no verdict, no bytes, no ERRORED_FRAMES count and no
+RECORD_DROPS or FRAME_END_DROPS count, even when its signature or its last
+beat comes after TRACKING is set. A search unit decides this once per frame,
+at the first beat. A frame in
 progress when the reset ended has ended before the sweep does, if it is
 shorter than 16 KB. A command pending during a core reset waits, and runs
 after the sweep. The AXI4-Lite slave goes on answering, and RESULT_* keep
@@ -278,6 +291,19 @@ transaction in progress is dropped without a response. A command in flight
 is either executed completely or not at all, and its result is lost. BUSY
 reads 0 after the reset, and a new command is accepted at once. Tracking
 goes on throughout.
+
+A command accepted after an AXI reset is answered only with its own result.
+If the command that was in flight still waits for an idle cycle, it runs to
+its end first, unanswered, and the new one runs after it, so the new
+command's RESULT_* and its effect are those of its own stream. An AXI reset
+never starts a command that was not written, and never changes the kind or
+stream of a command in flight, whatever its timing against the clock edges.
+
+The same holds for a core reset. It never makes BUSY fall early and never
+loads RESULT_* with a value that the command did not read. A READ or
+READ_CLEAR whose BUSY falls before the core reset holds the state from
+before the reset in RESULT_*. One that the reset cuts runs after the sweep
+and returns the state then.
 
 Neither reset touches the transmit pass-through.
 

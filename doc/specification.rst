@@ -9,9 +9,10 @@ the frame, writes the new state back and sends a 48-bit verdict to the capture
 block in the north. The host reads and clears streams over AXI4-Lite.
 
 The block is IHP SG13G2 at 103 MHz, with eleven 1024x32 two-port SRAMs. The
-netlist from synthesis for the *First routed run* has 20,750 cells and 6,779
-flops at ``WINDOW_BITS`` = 64, a third under the requirements' figure of about
-31,000 cells. After layout it holds 31,692 cells, with the tie cells, port
+netlist from synthesis for the signed-off base layout has 20,784 cells and
+6,778 flops at ``WINDOW_BITS`` = 64, a third under the requirements' figure of
+about 31,000 cells (*Second review* in ``runs/``). After layout it holds
+31,994 cells, with the tie cells, port
 buffers, clock trees, scan-enable tree and hold cells added. Nothing was added
 to the design or cut from it to move either count. It is laid out flat as one
 level, ``hopak_sqt``. At this size a flat layout runs in minutes, and
@@ -163,13 +164,24 @@ Host commands
 Commands cross from ``axi_clk`` to ``clk`` by a four-phase level handshake.
 The AXI side raises the request only while the acknowledge is low, and keeps
 kind and stream stable while the request is high. The command engine takes a
-request that is high while the acknowledge is low, once tracking has started.
-For a stream command it sends one op to each pipeline, where the op enters in
-an idle cycle. It then waits for both results, holds them for the AXI side and
-raises the acknowledge. CLEAR_STATISTICS needs no op and clears the statistics
-registers at once. The acknowledge falls once the request is low. Because a
-command op enters a pipeline like a record, it sees all records classified
-before it and none after it.
+request that is high while the acknowledge is low, once tracking has started,
+and copies kind and stream into its own register. For a stream command it
+sends the op to both pipelines in the same cycle, one in which no record FIFO
+and no frame-end FIFO has an entry or an arrival. It then waits for both
+results, holds them for the AXI side and raises the acknowledge.
+CLEAR_STATISTICS needs no op and clears the statistics registers at once. The
+acknowledge falls once the request is low. Because a command op enters a
+pipeline like a record, it sees all records classified before it and none
+after it.
+
+The common entry cycle keeps the byte count of a stream consistent with its
+counters across a clear. A frame's record is registered at or before the beat
+that makes its frame end, in the same cycle when the signature ends in the
+last beat. With every FIFO empty when the op enters, a frame whose record
+comes after the op has its frame end after it too. If the pipelines took the
+op in their own idle cycles, a busy byte arbiter could take a clear three
+cycles after the classify pipeline, and the bytes of a frame counted after
+the clear would be added before it and erased.
 
 If the request falls while the engine runs a command (an AXI reset), the
 engine finishes the ops it has sent but never raises the acknowledge for
@@ -177,7 +189,11 @@ that command. Otherwise a late acknowledge would answer the next command,
 which the host may write as soon as its reset ends. The classification model
 shows this case (see *HOPAK-SQT model checking*). The request and acknowledge
 registers take their reset on a clock edge of their domain, so a reset of the
-other domain cannot change them between edges. A core reset drops the running
+other domain cannot change them between edges. The command register on the
+AXI side does the same, and is written only while BUSY is 0, so kind and
+stream never change while the request is high. The held results on the core
+side have no reset and are loaded only while the engine waits for a result,
+so they never change while the acknowledge is high. A core reset drops the running
 command, and a request still high afterwards is taken again once tracking has
 started.
 
@@ -465,7 +481,7 @@ The self-checking testbench and its reference model are written from
 *HOPAK-SQT interface* alone, independently of the RTL. The bench has twelve
 runs: ``workload``, ``latency``, ``signature``, ``classify``, ``forwarding``,
 ``commands``, ``core_reset``, ``axi_reset``, ``errored``, ``overflow``,
-``registers`` and ``mixed``. Together they take about 5 s in Verilator. The
+``registers`` and ``mixed``. Together they take about 6.5 s in Verilator. The
 workload run prints ``FIGURE records_per_cycle`` over a saturated window, and
 the latency run, which has no contention, prints
 ``FIGURE verdict_latency_cycles``. Coverage and mutants come from the function
@@ -476,8 +492,8 @@ checks in CI.
 Check                               Result
 ==================================  =====================================
 bench, twelve runs                  all pass
-line coverage                       100% (513 of 513)
-branch coverage                     99.5% (184 of 185)
+line coverage                       100% (508 of 508)
+branch coverage                     99.5% (181 of 182)
 mutants caught, all                 26 of 30
 mutants caught, control             18 of 20
 scan shift flush                    passes on all eight chains
@@ -506,8 +522,14 @@ design:
 RTL freeze
 ----------
 
-The RTL is frozen at commit c71afad, the last commit that changed ``rtl/``.
+The RTL is frozen at commit e95aaca, the last commit that changed ``rtl/``.
 The base layout, its sign-off runs and the revised outline are built from it.
-An RTL change after the freeze needs a reason from a report, a review finding
-or a failing test, and is made as an ECO patch so the frozen design still
-rebuilds.
+
+The freeze was first set at commit c71afad, after the first sign-off of the
+base outline. A second review of the plan then showed that a clear could
+erase the bytes of a frame counted after it (R13 in *HOPAK-SQT design
+review*). The revised outline had not been built yet, so we fixed the RTL
+itself, moved the freeze, and rebuilt and signed off the base outline again
+from the new netlist. From now on an RTL change needs a reason from a report,
+a review finding or a failing test, and is made as an ECO patch so the frozen
+design still rebuilds.

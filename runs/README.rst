@@ -13,12 +13,14 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Placement trial`_                 3d174ef  global route    +1.16      0      \-         0         \-         633,986
 `First routed run`_                11d22ee  GDS             +1.143     0      +0.093     0         0          683,356
 `Sign-off of the base outline`_    5ddf2d4  SIGNOFF PASS    +1.143     0      +0.093     0         0          683,356
+`Second review`_                   30a1ed1  SIGNOFF PASS    +1.041     0      +0.084     0         0          681,605
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
 .. _Placement trial: placement-trial.rst
 .. _First routed run: backend-first.rst
 .. _Sign-off of the base outline: signoff-base.rst
+.. _Second review: review-fixes.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal

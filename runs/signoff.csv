@@ -1,16 +1,16 @@
 name,figure,value
 hopak_sqt-base,bench_records_per_cycle,1
 hopak_sqt-base,bench_verdict_latency_cycles,8
-hopak_sqt-base,cell_area_um2,683356
+hopak_sqt-base,cell_area_um2,681605
 hopak_sqt-base,core_area_um2,7.17303e+06
 hopak_sqt-base,die_area_um2,7.42303e+06
-hopak_sqt-base,excepted_endpoints,1928
+hopak_sqt-base,excepted_endpoints,1926
 hopak_sqt-base,exceptions,12
-hopak_sqt-base,hold_slack_ns,0.092626
+hopak_sqt-base,hold_slack_ns,0.084002
 hopak_sqt-base,max_delays_ns,14
 hopak_sqt-base,period_ns,9.71
-hopak_sqt-base,power_mw,50.3995
-hopak_sqt-base,setup_slack_ns,1.14323
-hopak_sqt-base,synth_cells,20750
-hopak_sqt-base,timed_endpoints,31046
-hopak_sqt-base,wire_length_um,3.82556e+06
+hopak_sqt-base,power_mw,49.5363
+hopak_sqt-base,setup_slack_ns,1.04126
+hopak_sqt-base,synth_cells,20784
+hopak_sqt-base,timed_endpoints,31040
+hopak_sqt-base,wire_length_um,3.80256e+06
