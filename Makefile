@@ -21,7 +21,7 @@ help:
 SIGNOFF_CONFIG := signoff/hopak_sqt.toml
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-checks
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-checks ci-revision
 ci:
 	bash .ci/run
 
@@ -43,3 +43,7 @@ ci-floorplan:
 ci-checks:
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(BUILD)/layout/base/5_scan_stitch.v
+
+# the revised outline through global placement, from the base's scan netlist of ci-place
+ci-revision:
+	$(MAKE) global-place check-floorplan check-pins check-pins-bad LAYOUT_VARIANT=rev

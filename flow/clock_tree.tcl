@@ -86,7 +86,7 @@ estimate_parasitics -placement
 
 # repair on the built tree, setup at slow, hold at slow and fast
 repair_design
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement

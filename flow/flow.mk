@@ -4,23 +4,39 @@ LAYOUT_VARIANT ?= base
 LAYOUT_DIR ?= $(BUILD)/layout/$(LAYOUT_VARIANT)
 LAYOUT_THREADS ?= 8
 LAYOUT_SDC ?= sdc/hopak_sqt_func.sdc
+
+# The revised outline starts from the base's scan-inserted netlist, the last one before
+# placement repair, and takes its side pins from the base's DEF of that stage.
+BASE_LAYOUT_DIR ?= $(BUILD)/layout/base
+ifeq ($(LAYOUT_VARIANT),rev)
+LAYOUT_NETLIST ?= $(BASE_LAYOUT_DIR)/5_scan_stitch.v
+BASE_DEF ?= $(BASE_LAYOUT_DIR)/5_scan_stitch.def
+BASE_VARS ?= $(BASE_LAYOUT_DIR)/floorplan.vars
+PLACED_STAGE := 4_global_place
+ROUTE_THREADS := 6
+else
 LAYOUT_NETLIST ?= $(BUILD)/synth/hopak_sqt.v
+PLACED_STAGE := 5_scan_stitch
+ROUTE_THREADS := 8
+endif
 SYNTH_AREA ?= $(BUILD)/synth/area.txt
 PLACE_DENSITY ?= 0.6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: floorplan global-place place global-route layout-reports layout-picture \
-	check-floorplan check-floorplan-bad layout-inputs clock-tree route gds routed-picture signoff
+	check-floorplan check-floorplan-bad check-pins check-pins-bad layout-inputs clock-tree route gds \
+	routed-picture signoff
 
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
-global-place: $(LAYOUT_DIR)/5_scan_stitch.odb
+global-place: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 place: $(LAYOUT_DIR)/6_place.odb
 global-route: $(LAYOUT_DIR)/7_global_route.odb
 clock-tree: $(LAYOUT_DIR)/8_clock_tree.odb
 route: $(LAYOUT_DIR)/9_route.odb
 gds: $(LAYOUT_DIR)/final.gds
 
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_DIR=flow \
+LAYOUT_ENV = LAYOUT_VARIANT=$(LAYOUT_VARIANT) BASE_DEF=$(BASE_DEF) BASE_VARS=$(BASE_VARS) \
+	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) ROUTE_THREADS=$(ROUTE_THREADS) FLOW_DIR=flow \
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_NETLIST=$(LAYOUT_NETLIST) SYNTH_AREA=$(SYNTH_AREA) \
 	PLACE_DENSITY=$(PLACE_DENSITY) SRAM_MACRO=$(SRAM_MACRO) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	SRAM_LEF=$(SRAM_LEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
@@ -29,7 +45,7 @@ LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_THREADS=$(LAYOUT_THREADS) FLOW_DIR=
 # Every stage reads these besides its own script and the stage before it.
 LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl $(PLATFORM_DIR)/setRC.tcl \
 	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-LAYOUT_SETTINGS = SRAM_MACRO=$(SRAM_MACRO) PLACE_DENSITY=$(PLACE_DENSITY) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
+LAYOUT_SETTINGS = SRAM_MACRO=$(SRAM_MACRO) PLACE_DENSITY=$(PLACE_DENSITY) ROUTE_THREADS=$(ROUTE_THREADS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
 # rerun starts from the first stage whose inputs differ.
@@ -51,12 +67,22 @@ endef
 
 layout-inputs:
 
+ifeq ($(LAYOUT_VARIANT),rev)
+$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(BASE_DEF) $(BASE_VARS) flow/macros.tcl flow/pins_from_base.tcl))
+$(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
+
+# The base is built only where it is missing, so the revision never changes its start, and
+# on the thread count that its layout was signed off with.
+$(sort $(LAYOUT_NETLIST) $(BASE_DEF) $(BASE_VARS)):
+	$(MAKE) global-place LAYOUT_VARIANT=base LAYOUT_THREADS=8
+else
 $(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(SYNTH_AREA) flow/macros.tcl flow/pins.tcl))
 $(eval $(call layout_stage,2_scan_replace,scan_replace,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/2_scan_replace.odb))
-$(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_pdn.odb))
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
-$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/5_scan_stitch.odb))
+endif
+$(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_pdn.odb))
+$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/$(PLACED_STAGE).odb))
 $(eval $(call layout_stage,7_global_route,global_route,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_clock_tree,clock_tree,$(LAYOUT_DIR)/6_place.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_clock_tree.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
@@ -77,14 +103,23 @@ routed-picture: $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) flow/gds_picture.py --gds $< --out $(LAYOUT_DIR)/routed_full.png --width 1000
 	convert $(LAYOUT_DIR)/routed_full.png -colors 8 -strip $(ROUTED_PNG)
 
-# sign-off of the base outline, rebuilt from synthesis to GDS first, then the project's own checks
+# sign-off of an outline, rebuilt from synthesis to GDS first, then the project's own checks
+# The revision keeps the base's chains, so the base's stitch log gives their lengths.
 SIGNOFF_CORES ?= 8
+ifeq ($(LAYOUT_VARIANT),rev)
+SIGNOFF_RUN = signoff run signoff/hopak_sqt_rev.toml -D variant=rev
+else
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
+endif
 signoff: $(LAYOUT_DIR)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v || status=1; \
+	$(SIGNOFF_RUN) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
+		SCAN_STITCH_LOG=$(BASE_LAYOUT_DIR)/5_scan_stitch.log || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(if $(filter rev,$(LAYOUT_VARIANT)),$(MAKE) --no-print-directory check-pins \
+		PINS_BASE_DEF=$(BASE_LAYOUT_DIR)/final.def PINS_DEF=$(LAYOUT_DIR)/final.def || status=1;) \
 	exit $$status
 
 # timing, congestion and utilization of the placed design
@@ -103,15 +138,15 @@ layout-picture: $(LAYOUT_DIR)/6_place.odb
 	convert $(LAYOUT_DIR)/picture_full.png -resize 1000x -colors 8 -strip $(PICTURE_PNG)
 
 # floorplan and scan targets on the globally placed design
-CHECK_DEF ?= $(LAYOUT_DIR)/5_scan_stitch.def
+CHECK_DEF ?= $(LAYOUT_DIR)/$(PLACED_STAGE).def
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --vars $(LAYOUT_DIR)/floorplan.vars \
 	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --sram $(SRAM_MACRO)
-check-floorplan: $(LAYOUT_DIR)/5_scan_stitch.odb
+check-floorplan: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	$(CHECK_FLOORPLAN) $(CHECK_DEF)
 
 # The check must fail on a placed design with one west pin moved into the north strip and
 # one macro turned the wrong way.
-check-floorplan-bad: $(LAYOUT_DIR)/5_scan_stitch.odb
+check-floorplan-bad: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	python3 tests/cases/floorplan_faults.py $(CHECK_DEF) $(LAYOUT_DIR)/floorplan_faults.def
 	@if $(CHECK_FLOORPLAN) $(LAYOUT_DIR)/floorplan_faults.def > $(LAYOUT_DIR)/floorplan_faults.log 2>&1; then \
 		cat $(LAYOUT_DIR)/floorplan_faults.log; echo "the floorplan check passed a faulty design"; exit 1; fi
@@ -119,3 +154,45 @@ check-floorplan-bad: $(LAYOUT_DIR)/5_scan_stitch.odb
 	@grep -q 'tx_in_data\[255\].*north strip' $(LAYOUT_DIR)/floorplan_faults.log
 	@grep -q 'u_ram_seq.*orientation' $(LAYOUT_DIR)/floorplan_faults.log
 	@echo "the floorplan check failed on both faults, as expected"
+
+# pins of the revised outline against the base's
+PINS_BASE_DEF ?= $(BASE_LAYOUT_DIR)/5_scan_stitch.def
+PINS_DEF ?= $(CHECK_DEF)
+CHECK_PINS = python3 scripts/check_pins.py --vars $(BASE_LAYOUT_DIR)/floorplan.vars $(PINS_BASE_DEF)
+check-pins: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
+	@test "$(LAYOUT_VARIANT)" = rev || { echo "check-pins compares LAYOUT_VARIANT=rev with the base"; exit 1; }
+	$(CHECK_PINS) $(PINS_DEF)
+
+# The check must fail on a copy with mac0_tdata[0] moved one track east.
+check-pins-bad: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
+	@test "$(LAYOUT_VARIANT)" = rev || { echo "check-pins-bad compares LAYOUT_VARIANT=rev with the base"; exit 1; }
+	python3 tests/cases/pin_moved.py $(PINS_DEF) $(LAYOUT_DIR)/pin_moved.def
+	@if $(CHECK_PINS) $(LAYOUT_DIR)/pin_moved.def > $(LAYOUT_DIR)/pin_moved.log 2>&1; then \
+		cat $(LAYOUT_DIR)/pin_moved.log; echo "the pin check passed a moved pin"; exit 1; fi
+	@cat $(LAYOUT_DIR)/pin_moved.log
+	@grep -q 'FAIL mac0_tdata\[0\] (south) at' $(LAYOUT_DIR)/pin_moved.log
+	@echo "the pin check failed on the moved pin, as expected"
+
+# hand-off views of a routed outline: GDS, abstract, timing models and parasitics at slow and
+# fast, netlist, constraints of each mode and the pin file, then each opened again
+HANDOFF_DIR ?= $(BUILD)/handoff/$(LAYOUT_VARIANT)
+HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+.PHONY: handoff
+handoff: $(LAYOUT_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/hopak_sqt.gds
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/hopak_sqt.v
+	sed '/^set_driving_cell/d' $(LAYOUT_SDC) > $(HANDOFF_DIR)/logs/model.sdc
+	set -o pipefail; for corner in slow fast; do \
+		$(HANDOFF_ENV) LAYOUT_SDC=$(HANDOFF_DIR)/logs/model.sdc HANDOFF_CORNER=$$corner \
+			$(LAYOUT_TOOL) -exit -no_init flow/handoff_model.tcl \
+			> $(HANDOFF_DIR)/logs/model_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/model_$$corner.log; exit 1; }; \
+	done
+	set -o pipefail; for mode in func shift; do \
+		$(HANDOFF_ENV) LAYOUT_SDC=sdc/hopak_sqt_$$mode.sdc HANDOFF_MODE=$$mode \
+			$(LAYOUT_TOOL) -exit -no_init flow/handoff_views.tcl \
+			> $(HANDOFF_DIR)/logs/views_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/views_$$mode.log; exit 1; }; \
+	done
+	set -o pipefail; $(HANDOFF_ENV) $(LAYOUT_TOOL) -exit -no_init flow/handoff_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check.log
+	ls -l $(HANDOFF_DIR)

@@ -41,9 +41,11 @@ if {[llength $state_macros] + [llength $byte_macros] != [llength $srams]} {
 
 # pass-through columns
 # Each end of the upper row leaves a column for one 256-bit pass-through stage at 65% density.
+# The flops count at their smallest drive, as synthesis maps them, because the revision reads
+# a placed netlist in which repair has upsized them, and its column must stay the base's.
 set pass_area 0.0
 foreach inst [find_insts *u_pass_through.west_stage*] {
-  set twin [$db findMaster [scan_twin [[$inst getMaster] getName]]]
+  set twin [$db findMaster [regsub {_[0-9]+$} [scan_twin [[$inst getMaster] getName]] _1]]
   set pass_area [expr {$pass_area + [microns [$twin getWidth]] * [microns [$twin getHeight]]}]
 }
 set pass_column [expr {$macro_halo + ceil($pass_area / (0.65 * $macro_height) / $site_width) * $site_width}]

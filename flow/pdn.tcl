@@ -1,7 +1,13 @@
 # Power grid and its supply checks
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 2_scan_replace
+
+# The revision starts from a scan netlist and has no scan replace stage.
+if {$::env(LAYOUT_VARIANT) eq "rev"} {
+  load_stage 1_floorplan
+} else {
+  load_stage 2_scan_replace
+}
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -1,7 +1,13 @@
 # Design repair, timing repair with ideal clocks, and legal placement
 
 source $::env(FLOW_DIR)/setup.tcl
-load_stage 5_scan_stitch
+
+# The revision keeps the base's chains and has no scan stitch stage.
+if {$::env(LAYOUT_VARIANT) eq "rev"} {
+  load_stage 4_global_place
+} else {
+  load_stage 5_scan_stitch
+}
 
 # port buffers
 # Every port that switches gets a buffer of its own between its pin and the logic. The
@@ -28,7 +34,7 @@ estimate_parasitics -placement
 repair_design
 
 # setup repair before the clock tree
-repair_timing -setup
+repair_timing -setup {*}$setup_repair_options
 
 detailed_placement
 check_placement -verbose

@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {$floorplan(core_urx) - $floorplan(core_llx)}]
 set core_area [expr {$core_width * ($floorplan(core_ury) - $floorplan(core_lly))}]
+if {[info exists floorplan(outline)] && $floorplan(outline) eq "rev"} {
+  set core_area [expr {$core_area + $core_width * $floorplan(strip_height)}]
+}
 set revised_area [expr {$core_area - $core_width * $floorplan(strip_height)}]
 set used [expr {$cell_area + $macro_area}]
 set summary [open $reports/summary.rpt a]

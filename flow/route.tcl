@@ -5,9 +5,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 load_stage 8_clock_tree
 
-# The router's result depends on its thread count, so routing always runs on 8, whatever
-# LAYOUT_THREADS says, and a rerun gives the same wires.
-set_thread_count 8
+# The router's result depends on its thread count, so each variant routes on a fixed count,
+# whatever LAYOUT_THREADS says, and a rerun gives the same wires.
+set_thread_count $::env(ROUTE_THREADS)
 
 # global route
 # The same reserves as the congestion run after placement. Without -allow_congestion the

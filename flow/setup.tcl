@@ -23,6 +23,13 @@ foreach corner $::layout_corners {
 # Tristate drivers and the bus keeper serve no net here, and clock gates come only from the RTL.
 set_dont_use {sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_lgcp_* sg13g2_slgcp_*}
 
+# The revision must keep the logic of the base's frozen netlist, so its setup repair sizes
+# and buffers but swaps no pins, which would also let it rebuild cones of logic.
+set setup_repair_options {}
+if {$::env(LAYOUT_VARIANT) eq "rev"} {
+  set setup_repair_options -skip_pin_swap
+}
+
 # A flop's scan twin has the same name with an s in front: sg13g2_dfrbpq_1 becomes sg13g2_sdfrbpq_1.
 proc scan_twin {master_name} {
   regsub {^sg13g2_df} $master_name {sg13g2_sdf} twin
@@ -31,6 +38,10 @@ proc scan_twin {master_name} {
 
 proc is_plain_flop {master_name} {
   return [string match {sg13g2_df*} $master_name]
+}
+
+proc is_flop {master_name} {
+  return [expr {[string match {sg13g2_df*} $master_name] || [string match {sg13g2_sdf*} $master_name]}]
 }
 
 # Every get_* command in the SDC that finds nothing is counted, and the stage stops on any.

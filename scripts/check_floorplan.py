@@ -133,14 +133,19 @@ def main():
     notes = []
 
     # outline
+    # The revised outline has ceded the strip, so its core ends where the strip began.
     core = (plan["core_llx"], plan["core_lly"], plan["core_urx"], plan["core_ury"])
     core_width = core[2] - core[0]
-    core_area = core_width * (core[3] - core[1])
+    revised_outline = plan.get("outline") == "rev"
+    base_core_top = core[3] + plan["strip_height"] if revised_outline else core[3]
+    core_area = core_width * (base_core_top - core[1])
     strip_bottom = plan["strip_bottom"]
     if abs(design.die[2] - plan["die_urx"]) > 0.01 or abs(design.die[3] - plan["die_ury"]) > 0.01:
         faults.append(f"die {design.die} differs from the floorplan's {plan['die_urx']} x {plan['die_ury']}")
-    if abs(core[3] - plan["strip_height"] - strip_bottom) > 0.01:
+    if abs(base_core_top - plan["strip_height"] - strip_bottom) > 0.01:
         faults.append("north strip bottom does not match its height")
+    if revised_outline and abs(design.die[3] - core[3] - core[1]) > 0.01:
+        faults.append(f"die top {design.die[3]} is not the revised core top plus the south margin")
 
     # utilization of both outlines
     macros = {name: c for name, c in design.components.items() if c["master"] == args.sram}
