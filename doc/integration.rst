@@ -2,10 +2,11 @@ HOPAK-SQT integration notes
 ===========================
 
 HOPAK-SQT is delivered as one hard block, ``hopak_sqt``, in two outlines. The
-``base`` outline is 3828.00 x 1939.14 um, as sized from synthesis and built in
-the *First routed run*. The ``rev`` outline is the same block with a strip of
-113.40 um removed along the north edge, so it is 3828.00 x 1825.74 um with the
-same origin in the south-west corner. It has not been built yet. The capture
+``base`` outline is 3828.00 x 1939.14 um, as sized from synthesis. The ``rev``
+outline is the same block with a strip of 113.40 um removed along the north
+edge, so it is 3828.00 x 1825.74 um with the same origin in the south-west
+corner. Both are built and signed off (*Second review* and *Revised outline*
+in ``runs/``). The capture
 block to the north takes the strip when its deeper packet buffer is approved.
 Both outlines must pass sign-off under the same limits, and the chip can take
 either. *HOPAK-SQT specification*, sections Floorplan and Outline revision,
@@ -30,9 +31,10 @@ and paths between them are ordinary single-cycle paths with no synchronizer.
 Our constraints take both clocks as ideal and aligned at the pins, with an
 uncertainty of 0.3 ns for setup and 50 ps for hold. Any skew between the two
 clocks at our pins, together with the jitter of the generator, must fit in
-that uncertainty. Inside the block both trees reach their registers with the
-same mean latency, within 2 ps at slow (*HOPAK-SQT specification*, section
-Clock tree). The Liberty model includes that latency so the chip tree can be
+that uncertainty. Inside the block both trees are balanced to the same
+insertion delay. At the port registers the mean latency at slow is 1.48 ns
+for ``clk`` and 1.58 ns for ``axi_clk`` in ``base`` (sign-off's port skew
+check). The Liberty model includes that latency so the chip tree can be
 balanced against it.
 
 The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``
@@ -148,28 +150,37 @@ Mode          ``scan_en``  ``scan_mode``  Clocks
 There are eight chains, stitched by location. With ``scan_mode`` 1 the reset
 pins drive the flops directly, bypassing the synchronizers, and the clock
 gates are held open while ``scan_en`` is 1. ``axi_clk`` flops sit behind a
-lockup latch, so both clocks can shift together. The chain lengths and the
-order of flops come from the scan netlist delivered with each outline, since
-``rev`` stitches its chains again. *HOPAK-SQT specification*, section Scan,
-gives those of ``base``.
+lockup latch, so both clocks can shift together. Both outlines have the same
+chains in the same order (eight chains of 842 to 848 flops), because ``rev``
+is built from the scan-inserted netlist of ``base`` and keeps its stitch.
 
 Hand-off views
 --------------
 
-make builds all views from the repository, and each outline gets a full set.
+``make handoff LAYOUT_VARIANT=base`` and ``LAYOUT_VARIANT=rev`` write a full
+set for each outline into ``build/handoff/<outline>/``.
 
-=================  ====================================================
-View               Content
-=================  ====================================================
-GDS                layout of the block, merged with the SRAM macros
-LEF                abstract with pins, obstructions and supply straps
-Liberty            timing model at the slow and fast corners
-netlist            flat, scan-inserted gate-level Verilog
-SPEF               extracted parasitics of the routed block
-SDC                constraints for ``func`` and ``shift``
-pin file           position, layer and side of each pin
-=================  ====================================================
+=================================  ====================================================
+View                               Content
+=================================  ====================================================
+``hopak_sqt.gds``                  layout of the block, merged with the SRAM macros
+``hopak_sqt.lef``                  abstract with pins, obstructions and supply straps
+``hopak_sqt_slow.lib``,            timing models at 1.08 V 125 C and 1.32 V -40 C,
+``hopak_sqt_fast.lib``             each written with its corner alone
+``hopak_sqt.v``                    flat, scan-inserted gate-level Verilog
+``hopak_sqt_slow.spef``,           extracted parasitics of the routed block
+``hopak_sqt_fast.spef``
+``hopak_sqt_func.sdc``,            constraints of each mode
+``hopak_sqt_shift.sdc``
+``hopak_sqt_pins.csv``             name, direction, layer, position and edge of each pin
+=================================  ====================================================
+
+The timing models are written from the functional constraints without the
+driving cell of the ports, so a port's arcs hold no driver delay. The flow's
+extraction rules have one model, so the two SPEF files carry the same wire
+parasitics, and only the cells differ between them. Sign-off itself scales
+that capacitance by 1.12 at slow and 0.88 at fast.
 
 The two outlines share the RTL and the scan-inserted netlist, and the ``rev``
-netlist is proved equivalent to the ``base`` one. The figures that each
-outline reached at sign-off are delivered with its views.
+netlist is proved equivalent to the RTL and to the ``base`` scan netlist. The
+figures that each outline reached at sign-off are in ``runs/signoff.csv``.

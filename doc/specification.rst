@@ -331,27 +331,47 @@ area free for standard cells:
 rounded up to whole rows of 3.78 um. That is 0.1 x (7.173 - 2.906) mm2 /
 3787.68 um = 112.7 um, or 30 rows, so the strip is 113.40 um high from
 y = 1803.06 um (*Placement trial*). The revised core is 3787.68 x 1780.38 um
-(6.744 mm2). It runs at 52.5% with the cells placed in the *Placement trial*
+(6.744 mm2). It ran at 52.5% with the cells placed in the *Placement trial*
 and at 53.2% with those of the *First routed run*, against the 56% allowed.
-With the core fixed, the revision reaches 56% when the cells grow to 0.871
-mm2, 27% more than the routed block holds. The ``rev`` outline has not been
-built yet, so its column puts the cells of ``base`` on the revised core.
+Built and routed, it runs at 53.3% (*Revised outline* in ``runs/``). With the
+core fixed, the revision reaches 56% when the cells grow to 0.871 mm2, 27%
+more than the routed base holds.
 
 =====================================  =================  =================
 Figure                                 ``base``           ``rev``
 =====================================  =================  =================
 core (um)                              3787.68x1893.78    3787.68x1780.38
 core area (mm2)                        7.173              6.744
-utilization, *Placement trial*         49.3%              52.5%
-utilization, *First routed run*        50.0%              53.2%
+utilization, *Placement trial*         49.3%              52.5% (projected)
+utilization, signed-off layout         50.0%              53.3%
 cell area at 56%                                          0.871 mm2
 =====================================  =================  =================
 
-The revision is built from the frozen scan-inserted netlist of ``base`` and
-proved equivalent to it. Macro placement, cell placement, clock tree and scan
-order are redone. South, east and west pins keep their coordinates, so none of
-them may lie in the strip, and north pins keep their order and x positions on
-the lowered edge.
+The revision starts from the base's scan-inserted netlist, the one the base
+flow writes after stitching the chains and before placement repair
+(``5_scan_stitch``). Every flop is a scan flop there, and the eight chains,
+the lockup latch, the ``scan_en`` tree and the pass-through repeaters are in.
+The core and die top drop by the strip, so the upper macro row, whose top lay
+at the strip's bottom, keeps its place. Macros are placed again by the same
+script and land at the base's coordinates. South, east and west pins are
+copied from the base's DEF, and north pins keep their order and x positions
+on the lowered edge. The chains keep the base's order. From there the grid,
+placement, clock tree, routing and finish are the base's stages, with two
+differences:
+
+* In the base, about half of the buffers on the east pass-through segments
+  stood in the north strip. Without it they all fell into the channel below
+  the upper row and overflowed its gaps by 470 tracks, so the revision fences
+  them with the east stage and keeps their nets from further buffering.
+* Placement repair swaps no pins, so it only sizes and buffers. With pin
+  swaps it also rebuilds small cones of logic, which the frozen logic check
+  of the sign-off counts as changes to the netlist.
+
+The revision's sign-off configuration names the base's scan netlist in its
+``[frozen]`` table (logic and pin order). The equivalence tool proves the
+revision's netlist equal to the RTL and, run by hand, to the base's scan
+netlist. A project check holds every kept pin to the base's DEF
+(``make check-pins LAYOUT_VARIANT=rev``).
 
 Power grid
 ----------
@@ -370,17 +390,20 @@ toggling at 0.1 per cycle instead of the bench workload's activity.
 Clock tree
 ----------
 
-The ``clk`` tree drives 6,419 sinks through 1,291 buffers, and the
-``axi_clk`` tree 383 sinks through 79. No clock net has a fanout above eight.
-At slow the mean latency at the registers is 2.317 ns for ``clk`` and 2.315
-ns for ``axi_clk``, the clock skew is 0.217 ns and the skew at the port
-registers 0.092 ns. The clock slew is 64 ps at typical (*First routed run*).
-The Liberty model carries the latency, so the chip can balance its tree
-against it.
+In ``base`` the ``clk`` tree drives 6,418 sinks through 1,650 buffers, and
+the ``axi_clk`` tree 383 sinks through 86. No clock net has a fanout above
+eight. The flow puts the mean register arrival at slow at 1.589 ns for
+``clk`` and 1.607 ns for ``axi_clk``, after two root buffers on ``axi_clk``.
+Sign-off reads a clock skew of 0.245 ns, a skew at the port registers of
+0.114 ns and a clock slew of 54 ps at typical (*Second review*). In ``rev``
+the same figures are 0.229 ns, 0.088 ns and 61 ps (*Revised outline*). The
+Liberty model carries the latency, so the chip can balance its tree against
+it.
 
 The tree does not balance the 22 macro clock pins (A_CLK and B_CLK of eleven
-macros) against their registers. At slow, BYTES_LO is clocked 0.60 ns early,
-SEQ 0.44 ns and DUPLICATE 0.42 ns, while IN_ORDER and LOSS are 0.13 ns late.
+macros) against their registers. In ``base`` at slow, BYTES_LO is clocked
+0.57 ns early, DUPLICATE 0.49 ns and SEQ 0.48 ns, while IN_ORDER and LOSS
+are 0.03 and 0.08 ns late.
 We keep that skew because it favours the read paths, which bind, and eases
 hold into the macro inputs. It moved by up to 0.28 ns between two builds, so
 it must be read again after any netlist change.
@@ -390,7 +413,7 @@ Scan
 
 Scan replaces all flops once the floorplan exists. Eight chains are stitched
 by location after a first global placement, from ``scan_in[7:0]`` to
-``scan_out[7:0]``, and hold 843 to 848 flops each (*First routed run*). The
+``scan_out[7:0]``, and hold 842 to 848 flops each (*Second review*). The
 383 ``axi_clk`` flops form the tail of chain 2 behind one lockup latch, and no
 chain ends on the first stage of a synchronizer. ``scan_en`` reaches the flops
 through a buffer tree 4 deep that timing repair leaves alone (*Placement
@@ -414,8 +437,8 @@ the slow corner (1.08 V, 125 C).
    * - SRAM read to capture register
      - 9.71 - 0.3 - 7.847 clock-to-output - 0.325 setup = 1.24 ns of wire
        and skew
-     - +1.143 ns
-     - *First routed run*
+     - +1.041 ns
+     - *Second review*
    * - classify loop
      - 9.71 - 0.3 - 0.39 scan flop setup = 9.02 ns
      - 7.30 ns, +1.62 ns
@@ -427,31 +450,31 @@ the slow corner (1.08 V, 125 C).
    * - MAC pin to input register
      - 9.71 - 3.9 - 0.3 = 5.51 ns
      - met
-     - *First routed run*
+     - *Second review*
    * - pass-through pin to register
      - 9.71 - 4.9 - 0.3 = 4.51 ns, the same out
      - met
-     - *First routed run*
+     - *Second review*
    * - pass-through middle segment (3.8 mm)
      - one full cycle
      - met
-     - *First routed run*
+     - *Second review*
    * - verdict register to north pin
      - 9.71 - 4.4 - 0.3 = 5.01 ns
      - met
-     - *First routed run*
+     - *Second review*
    * - AXI4-Lite pin to register
      - 19.42 - 8.7 - 0.3 = 10.42 ns, the same out
      - met
-     - *First routed run*
+     - *Second review*
    * - scan shift
      - one 40 ns cycle
-     - +3.61 ns
-     - *First routed run*
+     - +4.46 ns
+     - *Second review*
    * - hold
      - positive after 50 ps uncertainty, slow and fast
-     - +0.273 ns at slow, +0.093 ns at fast
-     - *First routed run*
+     - +0.257 ns at slow, +0.084 ns at fast
+     - *Second review*
    * - latency
      - 8 of 11 cycles without contention
      - 8 cycles
