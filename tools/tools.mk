@@ -26,7 +26,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef
 
-.PHONY: synth equiv tools-inputs
+.PHONY: synth equiv equiv-base tools-inputs
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so what
 # depends on it rebuilds on content and never on dates.
@@ -90,3 +90,22 @@ equiv: $(EQUIV_DIR)/reference/plain.v $(EQUIV_DIR)/reference/scan.v $(filter $(S
 	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
 		tools/equiv_$(EQUIV_SCAN).yaml > $(EQUIV_RUN)/job.yaml
 	cd $$(realpath $(EQUIV_RUN)) && $(EQUIVALENCE_TOOL) --config job.yaml
+
+# The revised outline is built from the base's scan-inserted netlist, so its netlists are also
+# proved equal to that one, with the same job and the scan outputs off both sides.
+EQUIV_BASE_NETLIST ?= $(BUILD)/layout/base/5_scan_stitch.v
+EQUIV_BASE_RUN = $(EQUIV_RUN)_against_base
+
+equiv-base: $(EQUIV_DIR)/reference/scan.v
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	@test -f $(EQUIV_BASE_NETLIST) || { echo "no base netlist $(EQUIV_BASE_NETLIST)"; exit 1; }
+	rm -rf $(EQUIV_BASE_RUN)
+	mkdir -p $(EQUIV_BASE_RUN)/in
+	tclsh tools/remove_ports.tcl $(EQUIV_BASE_NETLIST) $(EQUIV_BASE_RUN)/in/reference.v scan_out
+	cp $(EQUIV_DIR)/reference/scan.v.boxes $(EQUIV_BASE_RUN)/in/reference.v.boxes
+	tclsh tools/remove_ports.tcl $(NETLIST) $(EQUIV_BASE_RUN)/in/netlist.v scan_out
+	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_BASE_RUN)/in/stages; else mkdir $(EQUIV_BASE_RUN)/in/stages; fi
+	sed -e 's|@CELL_LIB@|$(CELL_LIB_SLOW)|' -e 's|@SRAM_LIB@|$(SRAM_LIB_SLOW)|' -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+		tools/equiv_scan.yaml > $(EQUIV_BASE_RUN)/job.yaml
+	cd $$(realpath $(EQUIV_BASE_RUN)) && $(EQUIVALENCE_TOOL) --config job.yaml
+
