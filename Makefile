@@ -45,6 +45,8 @@ ci-checks:
 	$(MAKE) xcheck xcheck-bad
 	$(MAKE) scan-shift scan-shift-bad SCAN_NETLIST=$(BUILD)/layout/base/5_scan_stitch.v
 
-# the revised outline through global placement, from the base's scan netlist of ci-place
+# the revised outline through global placement, from the base's scan netlist of ci-place, and
+# its placed netlist proved equal to that netlist
 ci-revision:
 	$(MAKE) global-place check-floorplan check-pins check-pins-bad LAYOUT_VARIANT=rev
+	$(MAKE) equiv-base NETLIST=$(BUILD)/layout/rev/4_global_place.v

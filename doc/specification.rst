@@ -369,9 +369,9 @@ differences:
 
 The revision's sign-off configuration names the base's scan netlist in its
 ``[frozen]`` table (logic and pin order). The equivalence tool proves the
-revision's netlist equal to the RTL and, run by hand, to the base's scan
-netlist. A project check holds every kept pin to the base's DEF
-(``make check-pins LAYOUT_VARIANT=rev``).
+revision's netlist equal to the RTL and to the base's scan netlist (``make
+equiv-base``, which CI runs on the placed revision). A project check holds
+every kept pin to the base's DEF (``make check-pins LAYOUT_VARIANT=rev``).
 
 Power grid
 ----------

@@ -82,10 +82,12 @@ and 1,315 resized), and its final netlist holds no ``remap`` cell.
 
 The equivalence tool proved the revision's ``final.v`` equal to the RTL with
 ``make equiv NETLIST=build/layout/rev/final.v``, as CI does for the base's
-scan netlist. In a scratch folder, the same job with the base's
-``5_scan_stitch.v`` as the reference proved it equal to that netlist too.
-Both proofs hold ``scan_en`` at 0 and leave ``scan_out`` out, and each took
-under 10 s.
+scan netlist, and equal to the base's ``5_scan_stitch.v`` with ``make
+equiv-base NETLIST=build/layout/rev/final.v``. Both proofs hold ``scan_en``
+at 0 and leave ``scan_out`` out, and each took under 20 s. CI runs the
+second proof on the revision's globally placed netlist. Against the base
+scan netlist of the RTL before the second review's fix, the same target
+fails (no relation between the registers found, exit 2).
 
 Results
 -------
@@ -205,7 +207,5 @@ What was not checked
 
 The sign-off command's own notes apply as in the base: the kit's extra DRC
 rules were left out, 43 of 24,156 compare points of the RTL check rest on
-random cycles, and the IR drop is static from the TopMetal1 pins. The proof
-against the base's scan netlist ran by hand, since ``make equiv`` takes the
-RTL as its reference. The scan chains were flushed in shift with the chain
+random cycles, and the IR drop is static from the TopMetal1 pins. The scan chains were flushed in shift with the chain
 lengths of the base's stitch log, which the revision keeps.
