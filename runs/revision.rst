@@ -202,6 +202,16 @@ scan shift flush (eight chains of 842 to 848 flops), the four-state reset
 check, the floorplan check (52.3% with the globally placed cells) and the pin
 check of the final DEFs.
 
+A clean clone of commit 19422e1 then rebuilt both outlines from synthesis,
+and each ``final.def`` equalled the signed-off one byte for byte. ``make
+signoff`` and ``make signoff LAYOUT_VARIANT=rev`` in that clone gave
+``SIGNOFF PASS hopak_sqt-base`` (29 passed) and ``SIGNOFF PASS
+hopak_sqt-rev`` (30 passed), with the scan shift flush, the four-state reset
+check, the floorplan check and, for the revision, the pin check of the final
+DEFs passing. The lock check was not applicable there, since the clone
+stood apart from the locked limits' source. The two runs took 35 minutes
+together, 7 cores each.
+
 What was not checked
 --------------------
 
