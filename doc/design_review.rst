@@ -239,7 +239,8 @@ has the fault.
      - Bench run ``commands``, with 80 READ_CLEARs of such a stream against
        bunched frame ends on the other ports, each checked for bytes equal
        to the frame length times the frames counted. The RTL before the fix
-       fails it (900 bytes for 16 frames of 60).
+       fails it (900 bytes for 16 frames of 60). The command entry model,
+       whose configuration with separate entry fails.
    * - R14
      - The plan suppresses only the record and the verdict of a frame that
        arrives during the sweep. A 1,500-byte frame that starts in the sweep

@@ -1,13 +1,15 @@
 HOPAK-SQT model checking
 ========================
 
-Two Murphi models check the parts of HOPAK-SQT where ordering is the main
+Three Murphi models check the parts of HOPAK-SQT where ordering is the main
 risk. ``model/classify.m`` holds the classification rule of one stream with
-the host clear and both resets, and ``model/pipeline.m`` holds the classify
-pipeline edge by edge with its forwarding. ``make model`` translates each
+the host clear and both resets, ``model/pipeline.m`` holds the classify
+pipeline edge by edge with its forwarding, and ``model/command_entry.m``
+holds the way a host command enters the classify and byte pipelines against
+a stream's records and frame ends. ``make model`` translates each
 model to C with rumur (from the Debian package of that name), compiles it with
 ``gcc -O2 -mcx16``, runs it on two threads, and fails unless it ends with no
-error. It then builds three failing configurations by changing one constant
+error. It then builds four failing configurations by changing one constant
 and requires each to stop on its own check, so we know the checks still bite.
 Logs and traces go to ``build/model/``.
 
@@ -19,6 +21,8 @@ pipeline                                  1,841,251      9,206,255    102 s  no 
 pipeline, three results forwarded         about 65,000                1 s    fails after 9 edges
 pipeline, counters read at E3             about 800,000               11 s   fails after 12 edges
 classification, acknowledge not withheld  about 2,700                 1 s    fails after 9 steps
+command entry                             859            33,216       1 s    no error
+command entry, pipelines take it apart    114            1,680        1 s    fails after 5 cycles
 ========================================  =============  ===========  =====  ====================
 
 The whole target takes about three minutes on two threads. No model runs past
@@ -114,6 +118,27 @@ state it leaves. The model checks:
   with none lost or repeated and one op a stage.
 * Deadlock. Each state has a next edge that changes it.
 
+Command entry model
+-------------------
+
+This model was added after the second review of the plan (*HOPAK-SQT design
+review*, R13) and checks the fix made there. One port carries the watched
+stream. Each of its frames puts a record into the record FIFO and, in the
+same cycle or later, its frame end into the frame-end FIFO, both two entries
+deep. The other three ports are reduced to whether they offer a record or a
+frame end in a cycle, and the round robin to a free choice when they compete
+with the watched port. The host writes up to three clears, one at a time.
+With ``JOINT_ENTRY`` the clear enters both pipelines in one cycle in which no
+FIFO has an entry or an arrival, as the RTL does.
+
+Each pipeline counts the clears it has taken, so a frame's count and its
+bytes each fall into a numbered interval. The model checks:
+
+* A frame's bytes never fall into an earlier interval than its count.
+* A frame whose last beat had arrived when a clear entered has its bytes
+  before that clear.
+* Once neither pipeline waits, both have taken the same clears.
+
 Counterexamples
 ---------------
 
@@ -151,6 +176,15 @@ run to run, but it always has the shape given here.
        command, which never ran (*HOPAK-SQT design review*, M1).
      - ``axi_reset``, with an AXI reset during a command followed at once by
        a new command.
+   * - Pipelines take the command apart (``JOINT_ENTRY`` false)
+     - The host writes a clear. The classify pipeline is idle and takes it,
+       while another port's frame end keeps the byte arbiter busy. A frame
+       of the watched stream then sends its record and its frame end in one
+       cycle. The record is counted after the clear, the frame end goes
+       ahead of the waiting clear, and the clear then erases its bytes
+       (*HOPAK-SQT design review*, R13). About 5 cycles.
+     - ``commands``, with READ_CLEARs of a stream whose signature is always
+       in the last beat, against bunched frame ends on the other ports.
 
 What the models leave out
 -------------------------
@@ -167,6 +201,12 @@ each word, and relies on the forwarding logic never looking at data. It has
 two streams, and leaves out READ and READ_CLEAR ops (a read-and-clear is
 forwarded as a clear and reads as a record), unknown stream IDs (which pass as
 bubbles), the sweep ops, the verdict format and the byte pipeline, which has
-the same structure and depth on its two macros. Neither model checks liveness.
+the same structure and depth on its two macros.
+
+The command entry model has one watched stream on one port and no state
+words. It leaves out the pipelines behind the arbiters, which keep op order,
+FIFO overflow, errored frames and unknown streams (which make no frame end),
+the sweep, and the handshake and resets, which the classification model
+covers. No model checks liveness.
 In particular, a host command under traffic that never leaves an idle cycle
 would wait, and no model shows otherwise.

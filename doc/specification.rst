@@ -181,7 +181,9 @@ last beat. With every FIFO empty when the op enters, a frame whose record
 comes after the op has its frame end after it too. If the pipelines took the
 op in their own idle cycles, a busy byte arbiter could take a clear three
 cycles after the classify pipeline, and the bytes of a frame counted after
-the clear would be added before it and erased.
+the clear would be added before it and erased. The command entry model shows
+that case when the pipelines take the op apart, and none with the common
+entry cycle (see *HOPAK-SQT model checking*).
 
 If the request falls while the engine runs a command (an AXI reset), the
 engine finishes the ops it has sent but never raises the acknowledge for

@@ -1,4 +1,4 @@
-# Murphi models: classification rules and classify pipeline
+# Murphi models: classification rules, classify pipeline and host command entry
 
 BUILD ?= build
 MODEL_DIR := $(BUILD)/model
@@ -8,8 +8,8 @@ MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS := --value-type int32_t --counterexample-trace full
 MODEL_CFLAGS := -std=c11 -O2 -mcx16
 
-MODELS := classify pipeline
-COUNTEREXAMPLES := pipeline_depth3 pipeline_counter_read3 classify_stale_acknowledge
+MODELS := classify pipeline command_entry
+COUNTEREXAMPLES := pipeline_depth3 pipeline_counter_read3 classify_stale_acknowledge command_entry_separate
 
 .PHONY: model $(addprefix model-,$(MODELS)) $(addprefix model-,$(COUNTEREXAMPLES))
 
@@ -39,6 +39,10 @@ $(MODEL_DIR)/classify_stale_acknowledge.m: model/classify.m | $(MODEL_DIR)
 	sed 's/^  WITHHOLD_STALE_ACKNOWLEDGE : true;/  WITHHOLD_STALE_ACKNOWLEDGE : false;/' $< > $@
 	grep -q '^  WITHHOLD_STALE_ACKNOWLEDGE : false;' $@
 
+$(MODEL_DIR)/command_entry_separate.m: model/command_entry.m | $(MODEL_DIR)
+	sed 's/^  JOINT_ENTRY : true;/  JOINT_ENTRY : false;/' $< > $@
+	grep -q '^  JOINT_ENTRY : false;' $@
+
 # verifiers
 $(MODEL_DIR)/%.c: model/%.m | $(MODEL_DIR)
 	$(RUMUR) $(RUMUR_FLAGS) --threads $(MODEL_THREADS) --output $@ $<
@@ -59,6 +63,7 @@ $(addprefix model-,$(MODELS)): model-%: $(MODEL_DIR)/%.verifier
 model-pipeline_depth3: EXPECTED := classify stage used a read that met a write
 model-pipeline_counter_read3: EXPECTED := counter stage used a read that met a write
 model-classify_stale_acknowledge: EXPECTED := acknowledge for a command that did not run
+model-command_entry_separate: EXPECTED := bytes of a frame counted after a clear were added before it
 
 $(addprefix model-,$(COUNTEREXAMPLES)): model-%: $(MODEL_DIR)/%.verifier
 	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1
