@@ -279,11 +279,10 @@ arrives before TRACKING is set is ignored whole, up to its ``tlast``. It
 gives no record, no verdict, no bytes, no ERRORED_FRAMES count and no
 RECORD_DROPS or FRAME_END_DROPS count, even when its signature or its last
 beat comes after TRACKING is set. A search unit decides this once per frame,
-at the first beat. A frame in
-progress when the reset ended has ended before the sweep does, if it is
-shorter than 16 KB. A command pending during a core reset waits, and runs
-after the sweep. The AXI4-Lite slave goes on answering, and RESULT_* keep
-their values.
+at the first beat. A frame in progress when the reset ended has ended before
+the sweep does, if it is shorter than 16 KB. A command pending during a core
+reset waits, and runs after the sweep. The AXI4-Lite slave goes on
+answering, and RESULT_* keep their values.
 
 ``axi_rst_n`` resets the AXI4-Lite slave alone. While it is low and for two
 ``axi_clk`` cycles after it rises, no ready or valid output is asserted. A
