@@ -15,7 +15,7 @@ RTL_FILES := rtl/hopak_pkg.sv $(filter-out rtl/hopak_pkg.sv,$(sort $(wildcard rt
 
 .PHONY: help
 help:
-	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds routed-picture layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad xcheck xcheck-bad model signoff handoff ci"
+	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds routed-picture layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad xcheck xcheck-bad model signoff drc-extra handoff ci"
 	@echo "layout, sign-off and hand-off targets take LAYOUT_VARIANT=base (the default) or LAYOUT_VARIANT=rev"
 
 # continuous integration steps, called one by one from .ci/run

@@ -25,7 +25,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 .PHONY: floorplan global-place place global-route layout-reports layout-picture \
 	check-floorplan check-floorplan-bad check-pins check-pins-bad layout-inputs clock-tree route gds \
-	routed-picture signoff
+	routed-picture signoff drc-extra
 
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 global-place: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
@@ -121,6 +121,22 @@ signoff: $(LAYOUT_DIR)/final.gds
 	$(if $(filter rev,$(LAYOUT_VARIANT)),$(MAKE) --no-print-directory check-pins \
 		PINS_BASE_DEF=$(BASE_LAYOUT_DIR)/final.def PINS_DEF=$(LAYOUT_DIR)/final.def || status=1;) \
 	exit $$status
+
+# The kit's extra DRC rules run for over an hour on this die, so the whole sign-off leaves them
+# out ([decks] in the configuration) and this target runs the drc check alone with them, from a
+# copy of the configuration that differs only in that key and a longer patience.
+EXTRA_DRC_DIR = $(BUILD)/extra-drc
+drc-extra: $(LAYOUT_DIR)/final.gds
+	mkdir -p $(EXTRA_DRC_DIR)
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a patience = 4' $(SIGNOFF_CONFIG) \
+		> $(EXTRA_DRC_DIR)/hopak_sqt_extra.toml
+	grep -q '^extra_rules = true' $(EXTRA_DRC_DIR)/hopak_sqt_extra.toml
+	sed 's|include = "$(SIGNOFF_CONFIG)"|include = "$(EXTRA_DRC_DIR)/hopak_sqt_extra.toml"|' \
+		signoff/hopak_sqt_rev.toml > $(EXTRA_DRC_DIR)/hopak_sqt_rev_extra.toml
+	grep -q 'hopak_sqt_extra.toml' $(EXTRA_DRC_DIR)/hopak_sqt_rev_extra.toml
+	$(if $(filter rev,$(LAYOUT_VARIANT)),signoff run $(EXTRA_DRC_DIR)/hopak_sqt_rev_extra.toml -D variant=rev, \
+		signoff run $(EXTRA_DRC_DIR)/hopak_sqt_extra.toml) --only drc -j $(SIGNOFF_CORES) \
+		--out $(BUILD)/signoff/extra-drc-$(LAYOUT_VARIANT)
 
 # timing, congestion and utilization of the placed design
 layout-reports: $(LAYOUT_DIR)/6_place.odb $(LAYOUT_DIR)/7_global_route.odb

@@ -104,8 +104,8 @@ modes = ["func"]
 input_ns = [0.0, 4.85]
 output_ns = [0.0, 4.85]
 
-# The kit's extra DRC rules run one job per core and had not finished after 90 minutes on
-# this 7.4 mm2 die, so a whole run leaves them out, as a release run does above 10,000 cells.
+# The kit's extra DRC rules take up to 98 minutes a deck on this 7.4 mm2 die, so a whole run
+# leaves them out, as a release run does above 10,000 cells, and make drc-extra runs them alone.
 # The main rule deck runs in full.
 [decks]
 extra_rules = false
