@@ -88,7 +88,10 @@ strip. The pin files of both outlines are delivered, so the chip can route to
 either.
 
 Signals use Metal1 to Metal5. TopMetal2 is left free over the whole block for
-the chip, and the block uses TopMetal1 only for its supply straps.
+the chip, and the block uses TopMetal1 only for its supply straps. The block
+has no metal fill, so the chip's fill must cover it, and metal density is
+checked at the chip. The block's own DRC is clean under the kit's main and
+extra rules (*Extra DRC rules* in ``runs/``).
 
 Port budgets
 ------------

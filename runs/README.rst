@@ -15,6 +15,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Sign-off of the base outline`_    5ddf2d4  SIGNOFF PASS    +1.143     0      +0.093     0         0          683,356
 `Second review`_                   30a1ed1  SIGNOFF PASS    +1.041     0      +0.084     0         0          681,605
 `Revised outline`_                 e8246bd  SIGNOFF PASS    +1.002     0      +0.081     0         0          687,551
+`Extra DRC rules`_                 e8246bd  drc alone       \-         \-     \-         \-        0 and 0    \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -23,6 +24,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Sign-off of the base outline: signoff-base.rst
 .. _Second review: review-fixes.rst
 .. _Revised outline: revision.rst
+.. _Extra DRC rules: extra-drc.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal

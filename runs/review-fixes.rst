@@ -89,12 +89,13 @@ before, under new numbers.
 Not checked
 -----------
 
-The kit's extra DRC rules were left out again (``[decks] extra_rules =
-false``), so density was not checked. 42 of 24,156 compare points of the
-RTL check rest on 20,000 random cycles rather than a proof. The model's
-byte split is loose in one place: a frame that starts between the end of the
-sweep and the cycle at which the bench sees TRACKING may have its bytes
-counted or not, independently of its verdict.
+The whole run left out the kit's extra DRC rules again (``[decks]
+extra_rules = false``). They were run alone afterwards on the same GDS and
+found no marker (*Extra DRC rules*). Density was not checked. 42 of 24,156
+compare points of the RTL check rest on 20,000 random cycles rather than a
+proof. The model's byte split is loose in one place: a frame that starts
+between the end of the sweep and the cycle at which the bench sees TRACKING
+may have its bytes counted or not, independently of its verdict.
 
 The layout picture in the README, ``signoff-base.png``, is drawn from this
 run's GDS by ``make routed-picture`` (``flow/gds_picture.py``, then cut to

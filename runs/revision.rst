@@ -216,6 +216,8 @@ What was not checked
 --------------------
 
 The sign-off command's own notes apply as in the base: the kit's extra DRC
-rules were left out, 43 of 24,156 compare points of the RTL check rest on
-random cycles, and the IR drop is static from the TopMetal1 pins. The scan chains were flushed in shift with the chain
-lengths of the base's stitch log, which the revision keeps.
+rules were left out of the whole run (run alone afterwards, with no marker,
+in *Extra DRC rules*), 43 of 24,156 compare points of the RTL check rest on
+random cycles, and the IR drop is static from the TopMetal1 pins. The scan
+chains were flushed in shift with the chain lengths of the base's stitch
+log, which the revision keeps.
