@@ -48,11 +48,10 @@ column now counts each flop at its smallest drive, which is what synthesis
 gave the base, so both outlines get the same column and the same macro
 places.
 
-The first run to global route overflowed in the upper row's 40 um gaps::
-
-    [INFO GRT-9038] Overflow: 470 tracks on 239 gcell edges, 0 edges short of tracks.
-    [INFO GRT-9011] Tightest area (2995.2, 1411.2) (3024.0, 1440.0) um: 105% of what detailed routing can fill
-    Total          3561566        528100           14.83%             0 /  8 / 470
+The first run to global route overflowed in the upper row's 40 um gaps, by
+470 tracks on 239 gcell edges, with the tightest area at (2995, 1411) um at
+105% of what detailed routing can fill (the router's lines are in
+``tools/README.rst``, section Log excerpts).
 
 Every overflowed edge was vertical, in the gaps between FLAGS and IN_ORDER
 and between SEQ and FLAGS, in the wide gap and at the east end of the row.
