@@ -7,16 +7,250 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
+# macro clock pins off clk
+# The builder took the 22 macro clock pins as sinks of its own and spread them from 0.63 ns
+# ahead of the mean register arrival to level with it, whatever their paths: the LOSS macro,
+# whose read path is the worst of the block, came last. Its skew moved by up to 0.28 ns
+# between two builds. So the pins come off clk before the tree is built and go back on it
+# afterwards at a set offset (below).
+read_floorplan_vars
+set clock_port_net [[$block findBTerm clk] getNet]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name {A_CLK B_CLK} {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne $clock_port_net} {
+      error "[$inst getName]/$name is not on clk"
+    }
+    $iterm disconnect
+  }
+  lappend macros $inst
+}
+puts "[llength $macros] macros taken off clk"
+
 # clk and axi_clk trees
 # Liberty's fanout limit of 8 binds the clock nets too, so no cluster takes more sinks.
-# The builder spreads the macro clocks from about 0.6 ns ahead of the mean register arrival
-# to 0.15 ns behind it, by the slack of each macro's paths, and we keep that skew on purpose.
-# The read path binds, since the macro's clock-to-output takes 7.8 ns of the 9.71, and an
-# early macro clock also widens the 0.8 to 1.1 ns hold on the macro inputs. The address and
-# write data paths, which lose the same time, have several nanoseconds to spare.
 clock_tree_synthesis -sink_clustering_size 8
 set ::clock_tree_built 1
 estimate_parasitics -placement
+
+# macro clocks at a set offset
+# Each macro's two clock pins hang on a chain of buffers from one net of the ungated clk tree,
+# a buffer every 350 um at most and the last just outside the halo at the pins. Of the tree
+# nets that drive seven loads or fewer, the one whose arrival plus the chain's delay is
+# nearest the target is taken, and up to five are tried. Offsets are late arrivals at slow
+# against the mean late arrival of the clk registers, and the target and window are derived
+# in the specification (Clock tree).
+set macro_offset -0.50
+set macro_window 0.15
+set stage_length 350.0
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc late_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc register_late_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![string match */u_macro/* [get_full_name $pin]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc macro_offset_of {inst mean} {
+  tcl::mathfunc::max {*}[lmap name {A_CLK B_CLK} {expr {[late_arrival [$inst getName]/$name] - $mean}}]
+}
+
+# Output pins of the tree from the port, through buffers and inverters up to the clock gates
+# and registers, where the clock is not inverted
+proc tree_nets {root} {
+  set found {}
+  set level [list [list $root 0]]
+  while {[llength $level]} {
+    set next {}
+    foreach entry $level {
+      lassign $entry net inverted
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} $master]} {
+          continue
+        }
+        set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+        set polarity [expr {$inverted ^ [string match sg13g2_inv_* $master]}]
+        if {!$polarity} {
+          lappend found $output
+        }
+        lappend next [list [$output getNet] $polarity]
+      }
+    }
+    set level $next
+  }
+  return $found
+}
+
+proc fanout_of {net} {
+  llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# A point inside a macro's halo moves to the nearer of its top and bottom edges.
+proc clear_of_macros {x y} {
+  foreach inst $::macros {
+    set box [$inst getBBox]
+    set low [expr {[microns [$box yMin]] - $::floorplan(macro_halo) - 2.0}]
+    set high [expr {[microns [$box yMax]] + $::floorplan(macro_halo) + 2.0}]
+    if {$x > [microns [$box xMin]] - $::floorplan(macro_halo) && $x < [microns [$box xMax]] + $::floorplan(macro_halo)
+        && $y > $low && $y < $high} {
+      set y [expr {$y - $low < $high - $y ? $low : $high}]
+    }
+  }
+  return $y
+}
+
+proc stages_for {distance} {
+  expr {1 + int(ceil($distance / $::stage_length))}
+}
+
+proc tap_distance {tap_output x y} {
+  set box [[$tap_output getInst] getBBox]
+  expr {abs([microns [$box xMin]] - $x) + abs([microns [$box yMin]] - $y)}
+}
+
+# Builds the chain from the tap to the pins, with extra buffers at its end, and returns its
+# buffers and nets.
+proc build_branch {inst index tap_output x y extra} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set tap_box [[$tap_output getInst] getBBox]
+  set tap_x [microns [$tap_box xMin]]
+  set tap_y [microns [$tap_box yMin]]
+  set spaced [stages_for [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+  set stages [expr {$spaced + $extra}]
+  set objects {}
+  set input_net [$tap_output getNet]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {$spaced == 1 ? 1.0 : min(1.0, double($stage - 1) / ($spaced - 1))}]
+    set buffer [odb::dbInst_create $block $master macro_clock_${index}_$stage]
+    set net [odb::dbNet_create $block macro_clock_${index}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $net
+    set point_x [expr {$tap_x + $share * ($x - $tap_x)}]
+    set point_y [clear_of_macros $point_x [expr {$tap_y + $share * ($y - $tap_y)}]]
+    $buffer setLocation [dbu $point_x] [dbu $point_y]
+    $buffer setPlacementStatus PLACED
+    lappend objects $buffer $net
+    set input_net $net
+  }
+  foreach name {A_CLK B_CLK} {
+    [$inst findITerm $name] connect $input_net
+  }
+  return [list $stages $objects]
+}
+
+proc remove_branch {inst objects} {
+  foreach name {A_CLK B_CLK} {
+    [$inst findITerm $name] disconnect
+  }
+  foreach {buffer net} $objects {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+set taps [tree_nets $clock_port_net]
+if {![llength $taps]} {
+  error "no clk tree net to tap"
+}
+set mean [register_late_mean]
+set target [expr {$mean + $macro_offset}]
+set stage_delay 0.13
+set index 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set xs {}
+  set ys {}
+  foreach name {A_CLK B_CLK} {
+    set pin_box [[$inst findITerm $name] getBBox]
+    lappend xs [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    lappend ys [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  }
+  set x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+  set pin_y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+  if {$pin_y > [microns [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+    set y [expr {[microns [$box yMax]] + $floorplan(macro_halo) + 2.0}]
+  } else {
+    set y [expr {[microns [$box yMin]] - $floorplan(macro_halo) - 2.0}]
+  }
+  incr index
+
+  # Each tap is ranked with none, one or two extra buffers at the end of its chain.
+  set ranked {}
+  foreach output $taps {
+    if {[fanout_of [$output getNet]] > 7} {
+      continue
+    }
+    set spaced [stages_for [tap_distance $output $x $y]]
+    foreach extra {0 1 2} {
+      set predicted [expr {[late_arrival [pin_name $output]] + ($spaced + $extra) * $stage_delay}]
+      lappend ranked [list [expr {abs($predicted - $target)}] $output $extra]
+    }
+  }
+
+  # The first choice that lands within half the window is kept, else the closest of twelve.
+  set tried {}
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
+    lassign $candidate miss output extra
+    lassign [build_branch $inst $index $output $x $y $extra] stages objects
+    estimate_parasitics -placement
+    set offset [macro_offset_of $inst $mean]
+    lappend tried [list [expr {abs($offset - $macro_offset)}] $output $extra]
+    remove_branch $inst $objects
+    if {abs($offset - $macro_offset) <= $macro_window / 2} {
+      break
+    }
+  }
+  lassign [lindex [lsort -real -index 0 $tried] 0] miss output extra
+  lassign [build_branch $inst $index $output $x $y $extra] stages objects
+  foreach {buffer net} $objects {
+    $buffer setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  set tap_arrival [late_arrival [pin_name $output]]
+  set stage_delay [expr {([late_arrival [$inst getName]/A_CLK] - $tap_arrival) / $stages}]
+  puts [format "%-44s %d buffers from %-26s %+.3f ns after %d tries" [$inst getName] $stages \
+    [[$output getNet] getName] [macro_offset_of $inst $mean] [llength $tried]]
+}
+
+# Every macro clock pin must lie in its window at slow.
+proc check_macro_clocks {macros offset window} {
+  set mean [register_late_mean]
+  set outside 0
+  foreach inst $macros {
+    foreach name {A_CLK B_CLK} {
+      set pin_offset [expr {[late_arrival [$inst getName]/$name] - $mean}]
+      puts [format "macro clock %-52s %+.3f ns from the mean register arrival" [$inst getName]/$name $pin_offset]
+      if {abs($pin_offset - $offset) > $window} {
+        incr outside
+      }
+    }
+  }
+  if {$outside} {
+    error [format "%d macro clock pins lie outside %+.2f +- %.2f ns" $outside $offset $window]
+  }
+}
+check_macro_clocks $macros $macro_offset $macro_window
 
 # axi_clk balanced to clk
 # The two clocks arrive edge-aligned and are timed together, but the axi_clk tree has a
@@ -44,14 +278,6 @@ foreach corner {slow fast} {
 read_constraints
 set_wire_models
 estimate_parasitics -placement
-
-# macro clocks against the mean register arrival
-set core_mean [mean_clock_arrival clk slow]
-foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
-  if {[string match {*/[AB]_CLK} [get_full_name $pin]]} {
-    puts [format "%-52s %+.3f ns" [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $core_mean}]]
-  }
-}
 
 # delay in the address trunks
 # Where an address or enable net that feeds several macros misses the hold margin, a delay
@@ -93,6 +319,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_layout
+check_macro_clocks $macros $macro_offset $macro_window
 
 # results at each corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -254,19 +254,21 @@ foreach flop [find_insts *u_pass_through.east_stage*] {
 }
 puts "fence pass_through_repeaters: [llength [$group getInsts]] buffers in x [format %.2f-%.2f [expr {$wide_gap_low + $macro_halo}] [expr {$wide_gap_high - $macro_halo}]]"
 
-# scan enable tree
-# The base built it after its first placement and kept it from repair, and the revision
-# keeps it the same way.
+# scan enable and reset trees
+# The base built them after its first placement and kept them from repair, and the revision
+# keeps them the same way.
 if {$revision} {
-  set tree [find_insts scan_en_tree_*]
-  if {![llength $tree]} {
-    error "no scan enable tree in $::env(LAYOUT_NETLIST)"
+  foreach prefix {scan_en_tree core_reset_tree host_reset_tree} {
+    set tree [find_insts ${prefix}_*]
+    if {![llength $tree]} {
+      error "no $prefix in $::env(LAYOUT_NETLIST)"
+    }
+    foreach buffer $tree {
+      $buffer setDoNotTouch 1
+      [[$buffer findITerm X] getNet] setDoNotTouch 1
+    }
+    puts "$prefix: [llength $tree] buffers kept"
   }
-  foreach buffer $tree {
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm X] getNet] setDoNotTouch 1
-  }
-  puts "scan_en tree: [llength $tree] buffers kept"
 }
 
 # figures for later stages and the floorplan check

@@ -335,38 +335,109 @@ foreach inst $repeaters {
 }
 puts "scan_en: [llength $repeaters] repeaters taken out, [llength $loads] loads"
 
-set items [lmap iterm $loads {concat $iterm [location [$iterm getInst]]}]
-set depth 0
-set tree {}
-while {[llength $items] > 8} {
-  incr depth
-  set next {}
-  set index 0
-  set buffer_master [$db findMaster [expr {$depth == 1 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
-  foreach group [bisect $items] {
-    set name scan_en_tree_${depth}_$index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block ${name}_out]
-    [$buffer findITerm X] connect $net
-    [$buffer findITerm A] connect $scan_enable
-    foreach item $group {
-      set iterm [lindex $item 0]
-      $iterm disconnect
-      $iterm connect $net
+# A tree for the loads of a net: eight loads to a buffer, larger buffers above the leaves,
+# each buffer at the centre of what it drives, and the tree kept from repair. With one_root,
+# a last buffer drives the top level, so the root net has a single load.
+proc build_tree {root_net loads prefix {one_root 0}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set items [lmap iterm $loads {concat $iterm [location [$iterm getInst]]}]
+  set depth 0
+  set tree {}
+  while {[llength $items] > ($one_root ? 1 : 8)} {
+    incr depth
+    set next {}
+    set index 0
+    set buffer_master [$db findMaster [expr {$depth == 1 ? "sg13g2_buf_4" : [llength $items] <= 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
+    foreach group [bisect $items] {
+      set name ${prefix}_${depth}_$index
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set net [odb::dbNet_create $block ${name}_out]
+      [$buffer findITerm X] connect $net
+      [$buffer findITerm A] connect $root_net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      $buffer setLocation [dbu $x] [dbu $y]
+      $buffer setPlacementStatus PLACED
+      lappend tree $buffer $net
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-    $buffer setLocation [dbu $x] [dbu $y]
-    $buffer setPlacementStatus PLACED
-    lappend tree $buffer $net
-    lappend next [list [$buffer findITerm A] $x $y]
-    incr index
+    puts "$prefix level $depth: $index buffers"
+    set items $next
   }
-  puts "scan_en tree level $depth: $index buffers"
-  set items $next
+  foreach object $tree {
+    $object setDoNotTouch 1
+  }
+  return $depth
 }
-foreach object $tree {
-  $object setDoNotTouch 1
+
+build_tree $scan_enable $loads scan_en_tree
+
+# reset trees
+# In scan mode each reset pin drives its domain through the synchronizer's bypass. Placement
+# strings the reset net out the same way as scan_en (a chain of 12 buffers on the core reset),
+# and repair then grew it to 28, which took 7.85 ns of the shift budget in the revision.
+# Each domain's reset gets a tree like scan_en's from the bypass select. The buffers of the old
+# net go; an inverter stays as a load, since its own loads need the inverted reset.
+foreach synchronizer {u_core_reset u_host_reset} prefix {core_reset_tree host_reset_tree} {
+  set second [find_insts $synchronizer.second_stage*]
+  set selects {}
+  foreach iterm [[[[lindex $second 0] findITerm Q] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]
+        && [[$inst findITerm S] getNet] eq [[$block findBTerm scan_mode] getNet]} {
+      lappend selects $inst
+    }
+  }
+  if {[llength $second] != 1 || [llength $selects] != 1} {
+    error "$synchronizer: expected one second stage and one scan_mode select after it"
+  }
+  set root [[[lindex $selects 0] findITerm X] getNet]
+
+  set loads {}
+  set repeaters {}
+  set level [list $root]
+  while {[llength $level]} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend repeaters $inst
+          lappend next [[$inst findITerm X] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set level $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach inst $repeaters {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "$synchronizer: [llength $repeaters] repeaters taken out, [llength $loads] loads"
+  set depth [build_tree $root $loads $prefix 1]
+  puts "$synchronizer: reset tree of $depth levels"
+
+  # The select drives the root buffer over a short wire, or repair strings the root net out.
+  set top [lindex [find_insts ${prefix}_${depth}_0] 0]
+  [lindex $selects 0] setLocation {*}[$top getLocation]
+  [lindex $selects 0] setPlacementStatus PLACED
 }
 
 global_connect
