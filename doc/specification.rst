@@ -10,16 +10,19 @@ block in the north. The host reads and clears streams over AXI4-Lite.
 
 The block is IHP SG13G2 at 103 MHz, with eleven 1024x32 two-port SRAMs. The
 netlist from synthesis for the signed-off base layout has 20,784 cells and
-6,778 flops at ``WINDOW_BITS`` = 64, a third under the requirements' figure of
-about 31,000 cells (*Second review* in ``runs/``). After layout it holds
-31,994 cells, with the tie cells, port
-buffers, clock trees, scan-enable tree and hold cells added. Nothing was added
-to the design or cut from it to move either count. It is laid out flat as one
-level, ``hopak_sqt``. At this size a flat layout runs in minutes, and
-hardening the search units would only add abstracts and antenna work at their
-edges. We build it twice, as variant ``base`` in the full outline and as
-variant ``rev`` in the shorter outline that remains once the capture block
-grows.
+6,778 flops at ``WINDOW_BITS`` = 64. The requirements' figure of about 31,000
+cells was an estimate that no window width reaches (19,450, 20,730 and 22,332
+cells at 32, 64 and 96 bits in the first synthesis). The ``cells`` limit of
+the sign-off is therefore a ceiling, 42,000 cells, twice the synthesized size
+at 64 bits, because synthesis settings alone move the count by about half.
+After layout the block holds about 32,000 cells, with the tie cells, port
+buffers, clock trees, scan-enable and reset trees and hold cells added.
+Nothing was added to the design or cut from it to move either count. It is
+laid out flat as one level, ``hopak_sqt``. At this size a flat layout runs in
+minutes, and hardening the search units would only add abstracts and antenna
+work at their edges. We build it twice, as variant ``base`` in the full
+outline and as variant ``rev`` in the shorter outline that remains once the
+capture block grows.
 
 What is seen at the ports and registers (the classification rule, the verdict
 format, the register map, the commands and the reset behaviour) is fixed in
@@ -392,23 +395,55 @@ toggling at 0.1 per cycle instead of the bench workload's activity.
 Clock tree
 ----------
 
-In ``base`` the ``clk`` tree drives 6,418 sinks through 1,650 buffers, and
-the ``axi_clk`` tree 383 sinks through 86. No clock net has a fanout above
-eight. The flow puts the mean register arrival at slow at 1.589 ns for
-``clk`` and 1.607 ns for ``axi_clk``, after two root buffers on ``axi_clk``.
-Sign-off reads a clock skew of 0.245 ns, a skew at the port registers of
-0.114 ns and a clock slew of 54 ps at typical (*Second review*). In ``rev``
-the same figures are 0.229 ns, 0.088 ns and 61 ps (*Revised outline*). The
-Liberty model carries the latency, so the chip can balance its tree against
-it.
+The ``clk`` tree is built for the registers and clock gates alone, with no
+more than eight sinks on a net, since Liberty's fanout limit of eight holds on
+clock nets too. The ``axi_clk`` tree is then brought to the same mean register
+arrival at slow by buffers at its root. Figures for both outlines are in
+*Closure hardening* in ``runs/``. The Liberty model carries the latency, so
+the chip can balance its tree against it.
 
-The tree does not balance the 22 macro clock pins (A_CLK and B_CLK of eleven
-macros) against their registers. In ``base`` at slow, BYTES_LO is clocked
-0.57 ns early, DUPLICATE 0.49 ns and SEQ 0.48 ns, while IN_ORDER and LOSS
-are 0.03 and 0.08 ns late.
-We keep that skew because it favours the read paths, which bind, and eases
-hold into the macro inputs. It moved by up to 0.28 ns between two builds, so
-it must be read again after any netlist change.
+The 22 macro clock pins (``A_CLK`` and ``B_CLK`` of eleven macros) are not
+balanced with the registers. They are clocked early by a set offset, because
+the SRAM read path is the longest register path of the block and an early
+macro clock lengthens it at the expense of paths that have time to spare.
+Each macro gets a chain of buffers from a net of the ungated ``clk`` tree, one
+buffer every 350 um at most and the last beside its clock pins. The clock
+tree stage picks the tap for each macro by trying the tree nets whose arrival
+plus the chain's delay comes nearest the target, and it stops with an error
+if any macro clock pin ends up outside its window. The offset is measured at
+slow as the late arrival at the pin minus the mean late arrival over the
+``clk`` registers.
+
+The offset follows from three paths at slow, with 0.3 ns of setup
+uncertainty, 50 ps of hold uncertainty and 5% derate:
+
+* Read. The macro's clock-to-output is 7.45 to 7.87 ns (7.87 x 1.05 = 8.26 ns
+  derated), and the capture register next to the pins needs about 0.33 ns of
+  setup, so with a balanced clock 9.71 - 0.3 - 8.26 - 0.33 = 0.82 ns is left
+  for the wire to the capture register. The routed base had 1.06 ns on its
+  worst read (LOSS, clocked level with the registers), while the worst path
+  that neither starts nor ends at a macro had 1.31 ns. Every nanosecond of
+  offset is a nanosecond more on the read.
+* Address and write. These paths start at registers and end at the macro, so
+  they lose what the read gains. The macro's setup on ``A_ADDR``, ``B_ADDR``
+  and ``B_DIN`` is negative at slow (-0.9 to -0.2 ns) and 0.3 to 0.85 ns on
+  the enables, and the worst of these paths had 2.64 ns to spare in the
+  routed base. They would allow an offset of about 2 ns.
+* Hold at the macro inputs. The address and data inputs need 0.9 to 1.1 ns of
+  hold after the macro clock at slow (0.3 to 0.44 ns at fast). A register's
+  clock-to-output and the wire give about 0.5 ns of that, and the rest comes
+  from delay cells. An early macro clock removes that much of the hold need,
+  at slow and, scaled by the faster cells, at fast.
+
+We set the offset to -0.50 ns with a window of +-0.15 ns. At -0.35 ns, the
+late edge of the window, the worst read has about 1.4 ns and no longer sets
+the block's slack, and the hold need at the macro inputs at slow drops by a
+third. At -0.65 ns the address and write paths keep about 2 ns. A larger
+offset would buy hold cells only, at the cost of a longer chain from higher
+in the tree, whose clock path has less in common with the registers' and so
+carries more derate. The window is as wide as two buffers of a chain, which is
+the step in which the tap search moves the arrival, and it covers the change
+from the clock tree stage's estimate to the extracted wires.
 
 Scan
 ----
@@ -417,10 +452,19 @@ Scan replaces all flops once the floorplan exists. Eight chains are stitched
 by location after a first global placement, from ``scan_in[7:0]`` to
 ``scan_out[7:0]``, and hold 842 to 848 flops each (*Second review*). The
 383 ``axi_clk`` flops form the tail of chain 2 behind one lockup latch, and no
-chain ends on the first stage of a synchronizer. ``scan_en`` reaches the flops
-through a buffer tree 4 deep that timing repair leaves alone (*Placement
-trial*). ``scan_out`` is tied low in the RTL, and the layout connects the
-chains.
+chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
+the RTL, and the layout connects the chains.
+
+Three nets reach most of the flops and are built as trees by script once the
+chains are stitched, because placement and timing repair would otherwise
+string them out as chains of buffers. ``scan_en`` reaches its 6,878 loads
+through a tree 4 deep. Each reset has a tree of its own from the scan-mode
+select behind its synchronizer, 4 deep for the 602 loads of ``rst_n`` and 3
+deep for the 351 of ``axi_rst_n``. In every tree a buffer drives eight loads
+at most and stands at their centre, and repair leaves the tree alone. Before
+the reset trees were built, the reset nets grew to 28 buffers in series in the
+base and 23 in the revision, and in shift mode ``axi_rst_n`` reached its
+flops of the revision 7.85 ns after the pin (*Closure hardening*).
 
 Budgets
 -------
