@@ -23,7 +23,7 @@ SYNTH_AREA ?= $(BUILD)/synth/area.txt
 PLACE_DENSITY ?= 0.6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
-.PHONY: floorplan global-place place global-route layout-reports layout-picture \
+.PHONY: floorplan global-place place global-route layout-reports layout-picture closure-report floorplan-picture \
 	check-floorplan check-floorplan-bad check-pins check-pins-bad layout-inputs clock-tree route gds \
 	routed-picture signoff drc-extra
 
@@ -103,24 +103,59 @@ routed-picture: $(LAYOUT_DIR)/final.gds
 	$(PYTHON_EXE) flow/gds_picture.py --gds $< --out $(LAYOUT_DIR)/routed_full.png --width 1000
 	convert $(LAYOUT_DIR)/routed_full.png -colors 8 -strip $(ROUTED_PNG)
 
-# sign-off of an outline, rebuilt from synthesis to GDS first, then the project's own checks
-# The revision keeps the base's chains, so the base's stitch log gives their lengths.
-SIGNOFF_CORES ?= 8
-ifeq ($(LAYOUT_VARIANT),rev)
-SIGNOFF_RUN = signoff run signoff/hopak_sqt_rev.toml -D variant=rev
-else
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG)
-endif
-signoff: $(LAYOUT_DIR)/final.gds
-	status=0; \
-	$(SIGNOFF_RUN) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(LAYOUT_DIR)/final.v \
-		SCAN_STITCH_LOG=$(BASE_LAYOUT_DIR)/5_scan_stitch.log || status=1; \
-	$(MAKE) --no-print-directory xcheck || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(if $(filter rev,$(LAYOUT_VARIANT)),$(MAKE) --no-print-directory check-pins \
-		PINS_BASE_DEF=$(BASE_LAYOUT_DIR)/final.def PINS_DEF=$(LAYOUT_DIR)/final.def || status=1;) \
+# the README's floorplan picture: named macros, cells by unit and pins on their edges,
+# drawn 700 pixels wide and cut to 24 colours
+FLOORPLAN_PNG ?= $(LAYOUT_DIR)/hopak_sqt_floorplan.png
+floorplan-picture: $(LAYOUT_DIR)/final.odb flow/floorplan_picture.py
+	$(PYTHON_EXE) flow/floorplan_picture.py --def $(LAYOUT_DIR)/final.def \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --out $(LAYOUT_DIR)/floorplan_full.png --width 700
+	convert $(LAYOUT_DIR)/floorplan_full.png +dither -colors 24 -strip $(FLOORPLAN_PNG)
+
+# Sign-off of the block: both outlines rebuilt to GDS, the revision from the base's scan
+# netlist, then the whole sign-off run on each, side by side, and the project's own checks.
+# It ends with one verdict line for each outline and one for the checks, and fails unless
+# all three pass.
+SIGNOFF_CORES ?= 7
+SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_RUN_base = signoff run $(SIGNOFF_CONFIG)
+SIGNOFF_RUN_rev = signoff run signoff/hopak_sqt_rev.toml -D variant=rev
+SIGNOFF_CHECKS = scan-shift-base scan-shift-rev xcheck check-floorplan-base check-floorplan-rev check-pins-final
+
+signoff:
+	$(MAKE) gds LAYOUT_VARIANT=base
+	$(MAKE) gds LAYOUT_VARIANT=rev
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF_RUN_base) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/hopak_sqt-base > $(SIGNOFF_DIR)/base.log 2>&1 & base=$$!; \
+	$(SIGNOFF_RUN_rev) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/hopak_sqt-rev > $(SIGNOFF_DIR)/rev.log 2>&1 & rev=$$!; \
+	wait $$base; wait $$rev; true
+	status=0; for check in $(SIGNOFF_CHECKS); do \
+		$(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 \
+			&& echo "$$check: pass" || { echo "$$check: FAIL, see $(SIGNOFF_DIR)/$$check.log"; status=1; }; \
+	done > $(SIGNOFF_DIR)/checks.log; \
+	cat $(SIGNOFF_DIR)/checks.log; \
+	echo; echo "== verdicts"; \
+	for variant in base rev; do \
+		verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$variant.log | tail -1); \
+		echo "$$variant: $${verdict:-no verdict, see $(SIGNOFF_DIR)/$$variant.log}"; \
+		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
+	done; \
+	if grep -q FAIL $(SIGNOFF_DIR)/checks.log; then echo "project checks: FAIL"; \
+	else echo "project checks: PASS ($(words $(SIGNOFF_CHECKS)) of $(words $(SIGNOFF_CHECKS)))"; fi; \
 	exit $$status
+
+# the project's checks on each routed outline
+# The revision keeps the base's chains, so the base's stitch log gives their lengths.
+.PHONY: signoff-checks scan-shift-base scan-shift-rev check-floorplan-base check-floorplan-rev check-pins-final
+scan-shift-base scan-shift-rev: scan-shift-%:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/layout/$*/final.v \
+		SCAN_STITCH_LOG=$(BASE_LAYOUT_DIR)/5_scan_stitch.log CHECKS_DIR=$(BUILD)/checks/$*
+
+check-floorplan-base check-floorplan-rev: check-floorplan-%:
+	$(MAKE) --no-print-directory check-floorplan LAYOUT_VARIANT=$*
+
+check-pins-final:
+	$(MAKE) --no-print-directory check-pins LAYOUT_VARIANT=rev \
+		PINS_BASE_DEF=$(BASE_LAYOUT_DIR)/final.def PINS_DEF=$(BUILD)/layout/rev/final.def
 
 # The kit's extra DRC rules run for over an hour on this die, so the whole sign-off leaves them
 # out ([decks] in the configuration) and this target runs the drc check alone with them, from a
@@ -189,12 +224,17 @@ check-pins-bad: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	@grep -q 'FAIL mac0_tdata\[0\] (south) at' $(LAYOUT_DIR)/pin_moved.log
 	@echo "the pin check failed on the moved pin, as expected"
 
+# hand-off views of both outlines
+.PHONY: handoff handoff-outline
+handoff:
+	$(MAKE) handoff-outline LAYOUT_VARIANT=base
+	$(MAKE) handoff-outline LAYOUT_VARIANT=rev
+
 # hand-off views of a routed outline: GDS, abstract, timing models and parasitics at slow and
 # fast, netlist, constraints of each mode and the pin file, then each opened again
 HANDOFF_DIR ?= $(BUILD)/handoff/$(LAYOUT_VARIANT)
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
-.PHONY: handoff
-handoff: $(LAYOUT_DIR)/final.gds
+handoff-outline: $(LAYOUT_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/hopak_sqt.gds
@@ -212,3 +252,57 @@ handoff: $(LAYOUT_DIR)/final.gds
 	done
 	set -o pipefail; $(HANDOFF_ENV) $(LAYOUT_TOOL) -exit -no_init flow/handoff_check.tcl 2>&1 | tee $(HANDOFF_DIR)/logs/check.log
 	ls -l $(HANDOFF_DIR)
+
+# The check must fail on views whose fast SPEF is a copy of the slow one.
+HANDOFF_BAD_DIR = $(HANDOFF_DIR)-bad
+.PHONY: check-handoff-bad
+check-handoff-bad: handoff-outline
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(HANDOFF_BAD_DIR)
+	for view in $(HANDOFF_DIR)/hopak_sqt*; do ln -s $$(realpath $$view) $(HANDOFF_BAD_DIR)/; done
+	ln -sf $$(realpath $(HANDOFF_DIR)/hopak_sqt_slow.spef) $(HANDOFF_BAD_DIR)/hopak_sqt_fast.spef
+	@if $(HANDOFF_ENV) HANDOFF_DIR=$(HANDOFF_BAD_DIR) $(LAYOUT_TOOL) -exit -no_init flow/handoff_check.tcl \
+		> $(HANDOFF_BAD_DIR)/check.log 2>&1; then \
+		cat $(HANDOFF_BAD_DIR)/check.log; echo "the hand-off check passed a fast SPEF with the slow wires"; exit 1; fi
+	@grep FAIL $(HANDOFF_BAD_DIR)/check.log
+	@grep -q 'FAIL the slow SPEF has 1.0000 times the capacitance' $(HANDOFF_BAD_DIR)/check.log
+	@echo "the hand-off check failed on the fast SPEF, as expected"
+
+# The models of one outline timed at slow and fast against a sign-off run's own paths, a few
+# ports of each interface. It fails when either side has no path for a port.
+COMPARE_SIGNOFF_DIR ?= $(BUILD)/signoff/hopak_sqt-$(LAYOUT_VARIANT)
+COMPARE_PORTS ?= mac0_tdata[5] mac3_tvalid tx_in_data[0] tx_in_data[255] tx_out_data[0] tx_out_data[255] \
+	verdict_valid verdict_data[47] s_axi_bready s_axi_wdata[0] s_axi_rdata[0] s_axi_bvalid
+COMPARE_DIR ?= $(HANDOFF_DIR)/compare
+.PHONY: handoff-compare handoff-compare-bad
+handoff-compare:
+	@test -f $(HANDOFF_DIR)/hopak_sqt_slow.lib -a -f $(HANDOFF_DIR)/hopak_sqt_fast.lib || { echo "no timing models in $(HANDOFF_DIR)"; exit 1; }
+	@test -d $(COMPARE_SIGNOFF_DIR)/timing/func || { echo "no functional timing in $(COMPARE_SIGNOFF_DIR)"; exit 1; }
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)
+	@status=0; for corner in slow fast; do \
+		$(HANDOFF_ENV) HANDOFF_CORNER=$$corner COMPARE_DIR=$(COMPARE_DIR) COMPARE_SIGNOFF_DIR=$(COMPARE_SIGNOFF_DIR) \
+			COMPARE_PORTS='$(COMPARE_PORTS)' $(LAYOUT_TOOL) -exit -no_init flow/handoff_compare.tcl \
+			> $(COMPARE_DIR)/compare_$$corner.log 2>&1 || { tail -3 $(COMPARE_DIR)/compare_$$corner.log; status=1; }; \
+		echo; cat $(COMPARE_DIR)/compare_$$corner.rst || status=1; \
+	done; exit $$status
+
+# The comparison must fail on scan_mode, which case analysis holds, so that neither side times it.
+handoff-compare-bad:
+	@if $(MAKE) --no-print-directory handoff-compare COMPARE_PORTS='mac3_tvalid scan_mode' \
+		COMPARE_DIR=$(COMPARE_DIR)-bad > $(COMPARE_DIR)-bad.log 2>&1; then \
+		cat $(COMPARE_DIR)-bad.log; echo "the comparison passed a port that no side times"; exit 1; fi
+	@cat $(COMPARE_DIR)-bad.log
+	@grep -q '^scan_mode .* missing' $(COMPARE_DIR)-bad.log
+	@echo "the comparison failed on scan_mode, as expected"
+
+# macro clock offsets, read paths, input setup and hold, hold cells on macro inputs, and the
+# scan enable and reset trees of the routed block
+closure-report: $(LAYOUT_DIR)/final.odb
+	set -o pipefail; for run in func:slow func:fast shift:slow shift:fast; do \
+		mode=$${run%:*}; corner=$${run#*:}; \
+		$(LAYOUT_ENV) LAYOUT_SDC=sdc/hopak_sqt_$$mode.sdc REPORT_MODE=$$mode REPORT_CORNER=$$corner \
+			$(LAYOUT_TOOL) -exit -no_init flow/closure_report.tcl > $(LAYOUT_DIR)/closure_report_$${mode}_$$corner.log 2>&1 \
+			|| { tail -20 $(LAYOUT_DIR)/closure_report_$${mode}_$$corner.log; exit 1; }; \
+	done
+	cat $(LAYOUT_DIR)/final_reports/closure_*.rpt | grep -v '^arrival'

@@ -69,6 +69,47 @@ foreach corner {slow fast} {
   puts "Liberty $corner: [dict size $model_ports] pins, [expr {[llength $signal_ports] - [llength $missing]}] of [llength $signal_ports] signal ports"
 }
 
+# parasitics: the same resistance at both corners, and 1.12 / 0.88 times the capacitance at slow
+proc spef_totals {path} {
+  set file [open $path]
+  set capacitance 0.0
+  set resistance 0.0
+  set capacitance_unit 1.0
+  set resistance_unit 1.0
+  set in_resistors 0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\*C_UNIT (\S+) (\S+)} $line match number unit]} {
+      set capacitance_unit [expr {$number * [dict get {PF 1.0 FF 1e-3} [string toupper $unit]]}]
+    } elseif {[regexp {^\*R_UNIT (\S+) (\S+)} $line match number unit]} {
+      set resistance_unit [expr {$number * [dict get {OHM 1.0 KOHM 1e3} [string toupper $unit]]}]
+    } elseif {[regexp {^\*D_NET \S+ (\S+)} $line match total]} {
+      set capacitance [expr {$capacitance + $total}]
+    } elseif {[string match {\*RES*} $line]} {
+      set in_resistors 1
+    } elseif {[string match {\**} $line]} {
+      set in_resistors 0
+    } elseif {$in_resistors && [regexp {^\d+ \S+ \S+ (\S+)} $line match value]} {
+      set resistance [expr {$resistance + $value}]
+    }
+  }
+  close $file
+  return [list [expr {$capacitance * $capacitance_unit}] [expr {$resistance * $resistance_unit}]]
+}
+lassign [spef_totals $views/hopak_sqt_slow.spef] slow_capacitance slow_resistance
+lassign [spef_totals $views/hopak_sqt_fast.spef] fast_capacitance fast_resistance
+set ratio [expr {$slow_capacitance / $fast_capacitance}]
+set expected [expr {1.12 / 0.88}]
+if {abs($ratio / $expected - 1.0) > 0.001} {
+  puts [format "FAIL the slow SPEF has %.4f times the capacitance of the fast one, not %.4f (1.12 / 0.88)" $ratio $expected]
+  incr faults
+}
+if {abs($slow_resistance / $fast_resistance - 1.0) > 0.001} {
+  puts [format "FAIL the slow SPEF has %.4f times the resistance of the fast one, not 1" [expr {$slow_resistance / $fast_resistance}]]
+  incr faults
+}
+puts [format "SPEF: %.1f pF at slow, %.1f pF at fast (ratio %.4f), %.3f Mohm at slow, %.3f Mohm at fast" \
+  $slow_capacitance $fast_capacitance $ratio [expr {$slow_resistance / 1e6}] [expr {$fast_resistance / 1e6}]]
+
 # pin file: one row a signal port
 set file [open $views/hopak_sqt_pins.csv]
 set rows [lrange [split [string trim [read $file]] \n] 1 end]

@@ -8,13 +8,46 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 load_stage final
 
-# The flow's extraction rules hold one model, so both corners get the same wires and differ
-# in their cells.
+# via resistance
+# The platform's wire models, loaded with every stage, give each via a tenth of the kit's
+# resistance. The extraction must take the kit's own values, as sign-off does. They are in
+# ohms a cut here, and set_layer_rc takes kohm.
+foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
+  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+}
+
+# nominal wires
 set corner $::env(HANDOFF_CORNER)
-set spef $::env(HANDOFF_DIR)/hopak_sqt_$corner.spef
+set nominal $::env(HANDOFF_DIR)/logs/nominal_$corner.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+write_spef $nominal
+
+# wires of this corner
+# The rules hold one nominal model. Sign-off times the slow corner with 1.12 times the
+# extracted capacitance and the fast one with 0.88 times, couplings included, and keeps the
+# resistance. The factor is written into every value and C_UNIT stays at 1 PF, so that any
+# reader takes the corner's wires.
+set factor [dict get {slow 1.12 fast 0.88} $corner]
+set spef $::env(HANDOFF_DIR)/hopak_sqt_$corner.spef
+set source [open $nominal]
+set target [open $spef w]
+set in_caps 0
+while {[gets $source line] >= 0} {
+  if {[regexp {^(\*D_NET \S+ )(\S+)$} $line match head value]} {
+    set line $head[format %.6g [expr {$value * $factor}]]
+  } elseif {[string match {\*CAP*} $line]} {
+    set in_caps 1
+  } elseif {[string match {\**} $line]} {
+    set in_caps 0
+  } elseif {$in_caps && [regexp {^(\d+ .*\s)(\S+)$} $line match head value]} {
+    set line $head[format %.6g [expr {$value * $factor}]]
+  }
+  puts $target $line
+}
+close $source
+close $target
+file delete $nominal
 read_spef $spef
 
 write_timing_model -corner $corner -library_name hopak_sqt_$corner $::env(HANDOFF_DIR)/hopak_sqt_$corner.lib
