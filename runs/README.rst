@@ -16,6 +16,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Second review`_                   30a1ed1  SIGNOFF PASS    +1.041     0      +0.084     0         0          681,605
 `Revised outline`_                 e8246bd  SIGNOFF PASS    +1.002     0      +0.081     0         0          687,551
 `Extra DRC rules`_                 e8246bd  drc alone       \-         \-     \-         \-        0 and 0    \-
+`Hand-off corners`_                61d3070  hand-off views  \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -25,6 +26,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Second review: review-fixes.rst
 .. _Revised outline: revision.rst
 .. _Extra DRC rules: extra-drc.rst
+.. _Hand-off corners: handoff-corners.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
