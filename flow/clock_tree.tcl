@@ -141,7 +141,7 @@ proc build_branch {inst index tap_output x y extra} {
   set input_net [$tap_output getNet]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set share [expr {$spaced == 1 ? 1.0 : min(1.0, double($stage - 1) / ($spaced - 1))}]
-    set buffer [odb::dbInst_create $block $master macro_clock_${index}_$stage]
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_${index}_$stage]
     set net [odb::dbNet_create $block macro_clock_${index}_$stage]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
