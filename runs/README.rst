@@ -17,6 +17,8 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Revised outline`_                 e8246bd  SIGNOFF PASS    +1.002     0      +0.081     0         0          687,551
 `Extra DRC rules`_                 e8246bd  drc alone       \-         \-     \-         \-        0 and 0    \-
 `Hand-off corners`_                61d3070  hand-off views  \-         \-     \-         \-        \-         \-
+`Closure hardening`_, base         36a6642  SIGNOFF PASS    +1.550     0      +0.085     0         0          684,134
+`Closure hardening`_, rev          36a6642  SIGNOFF PASS    +1.365     0      +0.095     0         0          691,306
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -27,6 +29,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Revised outline: revision.rst
 .. _Extra DRC rules: extra-drc.rst
 .. _Hand-off corners: handoff-corners.rst
+.. _Closure hardening: closure-hardening.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
