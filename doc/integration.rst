@@ -5,12 +5,11 @@ HOPAK-SQT is delivered as one hard block, ``hopak_sqt``, in two outlines. The
 ``base`` outline is 3828.00 x 1939.14 um, as sized from synthesis. The ``rev``
 outline is the same block with a strip of 113.40 um removed along the north
 edge, so it is 3828.00 x 1825.74 um with the same origin in the south-west
-corner. Both are built and signed off (*Second review* and *Revised outline*
-in ``runs/``). The capture
-block to the north takes the strip when its deeper packet buffer is approved.
-Both outlines must pass sign-off under the same limits, and the chip can take
-either. *HOPAK-SQT specification*, sections Floorplan and Outline revision,
-derives both sizes.
+corner. The capture block to the north takes the strip when its deeper packet
+buffer is approved. Both outlines pass sign-off under the same limits in
+release 1.0 (*Release 1.0* in ``runs/``), and the chip can take either.
+*HOPAK-SQT specification*, sections Floorplan and Outline revision, derives
+both sizes.
 
 The ports and their behaviour are specified in *HOPAK-SQT interface*. These
 notes cover what the chip must provide around the block.
@@ -26,16 +25,36 @@ Clock          Frequency  Period      Source
 =============  =========  ==========  =============================================
 
 The two clocks must arrive edge-aligned at the block pins, each rising edge of
-``axi_clk`` on a rising edge of ``clk``. We time them as synchronous clocks,
-and paths between them are ordinary single-cycle paths with no synchronizer.
-Our constraints take both clocks as ideal and aligned at the pins, with an
-uncertainty of 0.3 ns for setup and 50 ps for hold. Any skew between the two
-clocks at our pins, together with the jitter of the generator, must fit in
-that uncertainty. Inside the block both trees are balanced to the same
-insertion delay. At the port registers the mean latency at slow is 1.48 ns
-for ``clk`` and 1.58 ns for ``axi_clk`` in ``base`` (sign-off's port skew
-check). The Liberty model includes that latency so the chip tree can be
-balanced against it.
+``axi_clk`` on a rising edge of ``clk``. ``axi_clk`` is ``clk`` divided by two
+at the generator, so the chip must keep the two in phase at our pins. We time
+them as synchronous clocks, and paths between them are ordinary single-cycle
+paths with no synchronizer. Our constraints take both clocks as ideal and
+aligned at the pins, with an uncertainty of 0.3 ns for setup and 50 ps for
+hold. Any skew between the two clocks at our pins, together with the jitter of
+the generator, must fit in that uncertainty.
+
+Inside the block both trees are balanced to the same insertion delay, and the
+chip balances its own tree against that latency. The table gives the mean
+register arrival from each clock pin, which sign-off's port budgets are
+counted from. The SRAM clock pins are clocked 0.5 ns ahead of the registers
+on purpose (*HOPAK-SQT specification*, section Clock tree), which the chip
+needs to know only in that the SRAMs are not at the tree's latency.
+
+=======  ===========  =========  ==========  =========
+Outline  Clock        Slow (ns)  Typical     Fast (ns)
+=======  ===========  =========  ==========  =========
+base     ``clk``      1.758      1.114       0.755
+base     ``axi_clk``  1.723      1.106       0.763
+rev      ``clk``      1.928      1.223       0.826
+rev      ``axi_clk``  1.977      1.254       0.854
+=======  ===========  =========  ==========  =========
+
+These are the mean clock arrivals at the port registers in sign-off's port
+skew check of the release run (*Release 1.0* in ``runs/``), where the port
+registers of each clock lie within 0.11 ns of their mean.
+
+The timing models carry the latency in their clock pins, so the chip can read
+it from them as well.
 
 The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``
 with its transfers launched on the edges that ``axi_clk`` shares, so that the
@@ -89,9 +108,10 @@ either.
 
 Signals use Metal1 to Metal5. TopMetal2 is left free over the whole block for
 the chip, and the block uses TopMetal1 only for its supply straps. The block
-has no metal fill, so the chip's fill must cover it, and metal density is
-checked at the chip. The block's own DRC is clean under the kit's main and
-extra rules (*Extra DRC rules* in ``runs/``).
+has filler cells in its free row sites but no metal or active fill, so the
+chip's fill must cover it on every layer that has a density rule, and density
+is checked at the chip. The block's own DRC is clean under the kit's main and
+extra rules (*Release 1.0* in ``runs/``).
 
 Port budgets
 ------------
@@ -127,9 +147,22 @@ the cells reach TopMetal1 by via stacks, and Metal5 straps over each SRAM join
 its Metal4 supply columns to TopMetal1. Metal5 carries no supply over the
 rows. We sign off static IR drop within 3% of 1.2 V (36 mV) on each rail,
 measured from the TopMetal1 pins. The drop of the chip grid up to those pins
-adds to ours, so the chip must keep its own share outside that budget. The
-activity for power analysis comes from the bench workload run with all four
-ports at full load.
+adds to ours, so the chip must keep its own share outside that budget.
+
+=======  ===========  ===========  ====================
+Outline  VDD drop     VSS drop     Power, workload
+=======  ===========  ===========  ====================
+base     0.226%       0.091%       49.8 mW
+rev      0.410%       0.196%       49.9 mW
+=======  ===========  ===========  ====================
+
+If the chip holds the total drop to the cells at 3%, its own grid may drop
+up to 2.77% at the pins of ``base`` and 2.59% at those of ``rev``.
+
+The activity for power analysis comes from the bench workload run with all
+four ports at full load. Sign-off computes power and drop at the typical
+corner, and the SRAM's power comes from the kit's Liberty model of the macro,
+so both figures are estimates for the chip's power budget.
 
 Scan
 ----
@@ -160,29 +193,76 @@ is built from the scan-inserted netlist of ``base`` and keeps its stitch.
 Hand-off views
 --------------
 
-``make handoff LAYOUT_VARIANT=base`` and ``LAYOUT_VARIANT=rev`` write a full
-set for each outline into ``build/handoff/<outline>/``.
+``make handoff`` writes a full set of views for each outline into
+``build/handoff/base/`` and ``build/handoff/rev/``, from the routed layouts of
+``make signoff``. Each view is read back once written (``handoff_check.tcl``).
 
-=================================  ====================================================
-View                               Content
-=================================  ====================================================
-``hopak_sqt.gds``                  layout of the block, merged with the SRAM macros
-``hopak_sqt.lef``                  abstract with pins, obstructions and supply straps
-``hopak_sqt_slow.lib``,            timing models at 1.08 V 125 C and 1.32 V -40 C,
-``hopak_sqt_fast.lib``             each written with its corner alone
-``hopak_sqt.v``                    flat, scan-inserted gate-level Verilog
-``hopak_sqt_slow.spef``,           extracted parasitics of the routed block
-``hopak_sqt_fast.spef``
-``hopak_sqt_func.sdc``,            constraints of each mode
-``hopak_sqt_shift.sdc``
-``hopak_sqt_pins.csv``             name, direction, layer, position and edge of each pin
-=================================  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
 
-The timing models are written from the functional constraints without the
-driving cell of the ports, so a port's arcs hold no driver delay. The flow's
-extraction rules have one model, so the two SPEF files carry the same wire
-parasitics, and only the cells differ between them. Sign-off itself scales
-that capacitance by 1.12 at slow and 0.88 at fast.
+   * - View
+     - Corner, mode
+     - Content and what it rests on
+   * - ``hopak_sqt.gds``
+     - \-
+     - layout of the block merged with the kit's layouts of the cells and of
+       the SRAM macro
+   * - ``hopak_sqt.lef``
+     - \-
+     - abstract with pins, obstructions on Metal1 to Metal5 and TopMetal1,
+       and the TopMetal1 supply straps as pins
+   * - ``hopak_sqt_slow.lib``
+     - slow, 1.08 V, 125 C, ``func``
+     - timing model on the slow SPEF below, with the kit's slow Liberty of
+       the cells and of the SRAM
+   * - ``hopak_sqt_fast.lib``
+     - fast, 1.32 V, -40 C, ``func``
+     - timing model on the fast SPEF, with the kit's fast Liberty of the cells
+       and of the SRAM (the SRAM's fast view is characterized at -55 C)
+   * - ``hopak_sqt.v``
+     - \-
+     - flat, scan-inserted gate-level Verilog of the routed block
+   * - ``hopak_sqt_slow.spef``
+     - slow
+     - parasitics of the routed block, capacitance 1.12 times the extracted
+       value and resistance as extracted
+   * - ``hopak_sqt_fast.spef``
+     - fast
+     - the same extraction with 0.88 times the capacitance
+   * - ``hopak_sqt_func.sdc``, ``hopak_sqt_shift.sdc``
+     - ``func``, ``shift``
+     - constraints of each mode as the layout tool read them, with port
+       budgets counted from the built tree
+   * - ``hopak_sqt_pins.csv``
+     - \-
+     - one row for each pin shape (columns below)
+
+The two SPEF files rest on the wires that sign-off gives each corner. The
+routed block is extracted once with the kit's pattern rules and the technology
+LEF's via resistances (20 ohm a cut on Via1 to Via4). Every capacitance,
+couplings included, is then scaled by 1.12 for the slow file and 0.88 for the
+fast one, and the resistance stays as extracted. Each timing model is written
+in a session of its own from its corner's SPEF and from the functional
+constraints without the ports' driving cell, so a port's arcs hold no driver
+delay. The setup and hold arcs include our 5% derates, the clock-to-output
+arcs do not, so the chip's own derate applies to those. The clock pins carry
+the tree's latency as minimum and maximum clock tree paths, so the models must
+be timed with propagated clocks. Timed that way they agreed with sign-off's
+own port paths within 21 ps at both corners, and within 51 ps on
+``s_axi_rdata[0]`` at slow (*Hand-off corners* in ``runs/``, on the layouts
+before the closure hardening; ``make handoff-compare`` repeats the comparison
+on the current ones). Shift mode has no timing model.
+
+===========  ===================================================================
+Column       Content
+===========  ===================================================================
+pin          port name, one bit a row
+direction    input or output
+layer        metal layer of the pin shape
+x, y         centre of the pin shape in um, from the die's south-west corner
+edge         south, north, east or west
+===========  ===================================================================
 
 The two outlines share the RTL and the scan-inserted netlist, and the ``rev``
 netlist is proved equivalent to the RTL and to the ``base`` scan netlist. The

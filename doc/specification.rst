@@ -338,7 +338,7 @@ rounded up to whole rows of 3.78 um. That is 0.1 x (7.173 - 2.906) mm2 /
 y = 1803.06 um (*Placement trial*). The revised core is 3787.68 x 1780.38 um
 (6.744 mm2). It ran at 52.5% with the cells placed in the *Placement trial*
 and at 53.2% with those of the *First routed run*, against the 56% allowed.
-Built and routed, it runs at 53.3% (*Revised outline* in ``runs/``). With the
+Built and routed, it runs at 53.3% (*Release 1.0* in ``runs/``). With the
 core fixed, the revision reaches 56% when the cells grow to 0.871 mm2, 27%
 more than the routed base holds.
 
@@ -355,7 +355,8 @@ cell area at 56%                                          0.871 mm2
 The revision starts from the base's scan-inserted netlist, the one the base
 flow writes after stitching the chains and before placement repair
 (``5_scan_stitch``). Every flop is a scan flop there, and the eight chains,
-the lockup latch, the ``scan_en`` tree and the pass-through repeaters are in.
+the lockup latch, the ``scan_en`` and reset trees and the pass-through
+repeaters are in.
 The core and die top drop by the strip, so the upper macro row, whose top lay
 at the strip's bottom, keeps its place. Macros are placed again by the same
 script and land at the base's coordinates. South, east and west pins are
@@ -482,9 +483,9 @@ the slow corner (1.08 V, 125 C).
      - Run
    * - SRAM read to capture register
      - 9.71 - 0.3 - 7.847 clock-to-output - 0.325 setup = 1.24 ns of wire
-       and skew
-     - +1.041 ns
-     - *Second review*
+       and skew, plus the 0.5 ns macro clock offset
+     - +1.550 ns (``rev`` +1.365 ns)
+     - *Release 1.0*
    * - classify loop
      - 9.71 - 0.3 - 0.39 scan flop setup = 9.02 ns
      - 7.30 ns, +1.62 ns
@@ -496,31 +497,31 @@ the slow corner (1.08 V, 125 C).
    * - MAC pin to input register
      - 9.71 - 3.9 - 0.3 = 5.51 ns
      - met
-     - *Second review*
+     - *Release 1.0*
    * - pass-through pin to register
      - 9.71 - 4.9 - 0.3 = 4.51 ns, the same out
      - met
-     - *Second review*
+     - *Release 1.0*
    * - pass-through middle segment (3.8 mm)
      - one full cycle
      - met
-     - *Second review*
+     - *Release 1.0*
    * - verdict register to north pin
      - 9.71 - 4.4 - 0.3 = 5.01 ns
      - met
-     - *Second review*
+     - *Release 1.0*
    * - AXI4-Lite pin to register
      - 19.42 - 8.7 - 0.3 = 10.42 ns, the same out
      - met
-     - *Second review*
+     - *Release 1.0*
    * - scan shift
      - one 40 ns cycle
-     - +4.46 ns
-     - *Second review*
+     - +6.17 ns (``rev`` +7.28 ns)
+     - *Release 1.0*
    * - hold
      - positive after 50 ps uncertainty, slow and fast
-     - +0.257 ns at slow, +0.084 ns at fast
-     - *Second review*
+     - +0.303 ns at slow, +0.085 ns at fast (``rev`` +0.254 and +0.095 ns)
+     - *Release 1.0*
    * - latency
      - 8 of 11 cycles without contention
      - 8 cycles
@@ -530,18 +531,20 @@ the slow corner (1.08 V, 125 C).
      - 1.0 record per cycle
      - bench run ``workload``
 
-The worst setup path of the routed block is a FLAGS read into its capture
-register, with the clock-to-output and setup in the table, so every path
-marked met has at least 1.143 ns to spare. Timing in the routed run is the
+The worst setup path of each routed outline is still an SRAM read into its
+capture register (REORDERED in ``base``, WIN1 in ``rev``), so every path
+marked met has at least 1.365 ns to spare. Timing in the routed runs is the
 sign-off command's own, on its own extraction with 5% derate.
 
 Hold into ``A_ADDR``, ``B_ADDR`` and ``B_DIN`` needs 0.3 to 0.44 ns at the
 fast corner and 0.91 to 1.09 ns at the slow corner for clock slews of 0.1 to
 0.3 ns. Room is left at the macros' pin edges for about 1.1 ns of delay cells
-on those inputs. With the macro clocks skewed as described under Clock tree,
-every macro address and enable net met the flow's 0.1 ns hold margin after the
-tree, so no delay cells went into the address trunks. The worst hold check at
-fast is a write data input of SEQ.
+on those inputs. With the macro clocks 0.5 ns early, every macro address and
+enable net met the flow's 0.1 ns hold margin after the tree, so no delay cells
+went into the address trunks, and hold repair put 186 cells (``base``) and 226
+(``rev``) on the other macro inputs, against 283 and 290 with the builder's
+macro clocks (*Closure hardening*). The worst hold check of ``rev`` at fast is
+a write data input of BYTES_LO (+0.095 ns).
 
 Verification
 ------------
