@@ -44,28 +44,13 @@ estimate_parasitics -placement
 # nearest the target is taken, and up to five are tried. Offsets are late arrivals at slow
 # against the mean late arrival of the clk registers, and the target and window are derived
 # in the specification (Clock tree).
-set macro_offset -0.50
-set macro_window 0.15
+# The stage holds the pins to +-0.10 ns of the target, so that the routed block, which the
+# finish stage checks, stays within the window of +-0.15 ns.
+set stage_window 0.10
 set stage_length 350.0
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc late_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-
-proc register_late_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-    if {![string match */u_macro/* [get_full_name $pin]]} {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-      incr count
-    }
-  }
-  return [expr {$total / $count}]
 }
 
 proc macro_offset_of {inst mean} {
@@ -233,24 +218,7 @@ foreach inst $macros {
     [[$output getNet] getName] [macro_offset_of $inst $mean] [llength $tried]]
 }
 
-# Every macro clock pin must lie in its window at slow.
-proc check_macro_clocks {macros offset window} {
-  set mean [register_late_mean]
-  set outside 0
-  foreach inst $macros {
-    foreach name {A_CLK B_CLK} {
-      set pin_offset [expr {[late_arrival [$inst getName]/$name] - $mean}]
-      puts [format "macro clock %-52s %+.3f ns from the mean register arrival" [$inst getName]/$name $pin_offset]
-      if {abs($pin_offset - $offset) > $window} {
-        incr outside
-      }
-    }
-  }
-  if {$outside} {
-    error [format "%d macro clock pins lie outside %+.2f +- %.2f ns" $outside $offset $window]
-  }
-}
-check_macro_clocks $macros $macro_offset $macro_window
+check_macro_clocks $stage_window
 
 # axi_clk balanced to clk
 # The two clocks arrive edge-aligned and are timed together, but the axi_clk tree has a
@@ -319,7 +287,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 check_layout
-check_macro_clocks $macros $macro_offset $macro_window
+check_macro_clocks $stage_window
 
 # results at each corner
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -18,12 +18,6 @@ proc line {text} {
   puts $text
 }
 
-# A clock pin's arrival, midway between early and late, as the mean register arrival takes it
-proc clock_pin_arrival {name} {
-  set pin [get_pins $name]
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-}
-
 proc worst_slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
   if {![llength $paths]} {
@@ -56,8 +50,8 @@ proc hold_cells {iterm} {
 
 # The macros are reported in functional mode, the trees in both.
 if {$mode eq "func"} {
-  set mean [mean_clock_arrival clk $corner]
-  line [format "%s corner, mean register arrival of clk %.3f ns" $corner $mean]
+  set mean [register_late_mean]
+  line [format "%s corner, mean late register arrival of clk %.3f ns" $corner $mean]
   line [format "%-40s %8s %8s %8s %8s %5s" macro "clock" "read" "input" "input" "hold"]
   line [format "%-40s %8s %8s %8s %8s %5s" "" "offset" "setup" "setup" "hold" "cells"]
 
@@ -68,7 +62,7 @@ if {$mode eq "func"} {
     set cell [get_cells $name]
 
     # clock pins against the mean register arrival
-    set offset [tcl::mathfunc::max {*}[lmap pin {A_CLK B_CLK} {expr {[clock_pin_arrival $name/$pin] - $mean}}]]
+    set offset [tcl::mathfunc::max {*}[lmap pin {A_CLK B_CLK} {expr {[late_arrival $name/$pin] - $mean}}]]
 
     # read paths out, address and write paths in, hold on the inputs
     set read [worst_slack -path_delay max -from $cell]
@@ -93,7 +87,7 @@ if {$mode eq "func"} {
   foreach inst [get_cells -hierarchical *u_macro] {
     foreach pin {A_CLK B_CLK} {
       set name [get_full_name $inst]/$pin
-      set arrival [clock_pin_arrival $name]
+      set arrival [late_arrival $name]
       line [format "arrival %-52s %.3f ns, %+.3f ns from the mean" $name $arrival [expr {$arrival - $mean}]]
     }
   }

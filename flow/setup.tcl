@@ -91,6 +91,51 @@ proc save_stage {name} {
   write_verilog $::layout_dir/$name.v
 }
 
+# macro clock offset
+# The 22 macro clock pins are clocked early by design (specification, Clock tree). An offset
+# is the late arrival of a pin at slow less the mean late arrival of the clk registers.
+set macro_offset -0.50
+set macro_window 0.15
+
+proc late_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc register_late_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc macro_instances {} {
+  lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}
+}
+
+# Every macro clock pin must lie within window of the offset, or the stage stops.
+proc check_macro_clocks {window} {
+  set mean [register_late_mean]
+  set outside 0
+  foreach inst [macro_instances] {
+    foreach name {A_CLK B_CLK} {
+      set pin_offset [expr {[late_arrival [$inst getName]/$name] - $mean}]
+      puts [format "macro clock %-52s %+.3f ns from the mean register arrival" [$inst getName]/$name $pin_offset]
+      if {abs($pin_offset - $::macro_offset) > $window} {
+        incr outside
+      }
+    }
+  }
+  if {$outside} {
+    error [format "%d macro clock pins lie outside %+.2f +- %.2f ns" $outside $::macro_offset $window]
+  }
+  puts [format "every macro clock pin lies within %+.2f +- %.2f ns" $::macro_offset $window]
+}
+
 # Floorplan figures that later stages and the floorplan check read back
 proc read_floorplan_vars {} {
   set file [open $::layout_dir/floorplan.vars]
