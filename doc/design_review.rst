@@ -254,3 +254,77 @@ has the fault.
      - Bench run ``core_reset``, with such frames (one errored) and frames
        whose signature completes just after the sweep, each read back. It
        fails when the search unit decides beat by beat.
+
+Clock and reset change
+----------------------
+
+The closure hardening changed the physical plan in two places: the 22 macro
+clock pins are clocked 0.5 ns ahead of the registers by buffer chains, and
+both resets reach their flops through built trees (*HOPAK-SQT
+specification*, sections Clock tree and Scan). The change was reviewed on the
+signed-off layouts by working cases through the flow, sign-off's reports and
+the SRAM's Liberty tables. No case breaks a sign-off limit. Checked without a
+finding: macro input setup (worst +2.97 ns at slow), read-data hold at fast
+(+6.38 ns or more), the macro's minimum pulse width and clock slew, paths
+between macros and ``axi_clk`` registers (there are none), and the reset
+trees' recovery, removal, scan bypass and fan-out limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R15
+     - The timing model written for the chip gives ``clk`` a minimum clock
+       tree path of 1.160 ns and a maximum of 1.890 ns (``base``, slow). The
+       minimum is the early SRAM clock, the registers lie at 1.64 to 1.89 ns.
+       A chip tree balanced to the midpoint of the two lands 0.23 ns early
+       and uses most of the 0.3 ns setup uncertainty.
+     - medium
+     - The integration notes say which figure to balance to (the mean
+       register arrival in their table) and that the minimum path is set by
+       the SRAM clock pins, with the SRAM offset at each corner.
+     - *HOPAK-SQT integration notes*, section Clocks; *Release 1.0* records
+       both clock tree paths of each model.
+   * - R16
+     - The window was checked only on the clock tree stage's estimates. From
+       there to the extracted wires WIN1 of ``rev`` moved from -0.477 to
+       -0.423 ns, so a pin accepted at -0.36 ns would have signed off near
+       -0.30 ns with nothing failing.
+     - low
+     - The clock tree stage holds the pins to +-0.10 ns, and the finish
+       stage checks +-0.15 ns on the extracted wires with the kit's via
+       resistance and stops outside it.
+     - Every ``make gds``; the finish stage's check.
+   * - R17
+     - The derivation took every nanosecond of offset as a nanosecond more on
+       the read. The chains share only the tree's top with the capture
+       registers, so the 5% derate on the rest takes about a third: WIN1 of
+       ``rev`` at -0.424 ns nominal saw -0.250 ns on its read.
+     - low
+     - The specification states the derated gain and the read figures that
+       follow from it.
+     - *HOPAK-SQT specification*, section Clock tree.
+   * - R18
+     - The mean register arrival was meant to leave the macros out, but the
+       name pattern matched none of the 22 macro pins.
+     - low
+     - The mean now leaves out every pin of a block master.
+     - The clock tree stage's log lists the mean without the macros.
+   * - R19
+     - The specification gave two read budgets 0.42 ns apart: 7.87 ns derated
+       to 8.26 ns under Clock tree, 7.847 ns already derated under Budgets.
+     - low
+     - Both use the 7.847 ns of the Budgets table.
+     - \-
+   * - R20
+     - The specification gave the reset trees as 4 and 3 levels deep, but
+       repair buffers the net from the scan-mode select to the top buffer,
+       so the built depths are 5 and 5 in ``base`` and 5 and 3 in ``rev``.
+     - low
+     - The specification gives the built depths.
+     - ``make closure-report``.

@@ -36,9 +36,10 @@ the generator, must fit in that uncertainty.
 Inside the block both trees are balanced to the same insertion delay, and the
 chip balances its own tree against that latency. The table gives the mean
 register arrival from each clock pin, which sign-off's port budgets are
-counted from. The SRAM clock pins are clocked 0.5 ns ahead of the registers
-on purpose (*HOPAK-SQT specification*, section Clock tree), which the chip
-needs to know only in that the SRAMs are not at the tree's latency.
+counted from. Balance the chip's tree to these figures. The SRAM clock pins
+are clocked ahead of the registers on purpose (*HOPAK-SQT specification*,
+section Clock tree), by about 0.5 ns at slow and 0.2 ns at fast, and no port
+path starts or ends at an SRAM.
 
 =======  ===========  =========  ==========  =========
 Outline  Clock        Slow (ns)  Typical     Fast (ns)
@@ -53,8 +54,11 @@ These are the mean clock arrivals at the port registers in sign-off's port
 skew check of the release run (*Release 1.0* in ``runs/``), where the port
 registers of each clock lie within 0.11 ns of their mean.
 
-The timing models carry the latency in their clock pins, so the chip can read
-it from them as well.
+The timing models carry the latency in their clock pins as a minimum and a
+maximum clock tree path. The minimum is the arrival at the early SRAM clock
+pins, not at a register, so a chip tree balanced to the midpoint of the two
+would land about 0.2 ns early at slow. *Release 1.0* in ``runs/`` lists both
+paths of each model next to the register arrivals above.
 
 The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``
 with its transfers launched on the edges that ``axi_clk`` shares, so that the

@@ -407,24 +407,28 @@ The 22 macro clock pins (``A_CLK`` and ``B_CLK`` of eleven macros) are not
 balanced with the registers. They are clocked early by a set offset, because
 the SRAM read path is the longest register path of the block and an early
 macro clock lengthens it at the expense of paths that have time to spare.
-Each macro gets a chain of buffers from a net of the ungated ``clk`` tree, one
-buffer every 350 um at most and the last beside its clock pins. The clock
+Each macro gets a chain of buffers from a net of the ungated ``clk`` tree,
+one buffer every 350 um at most and the last beside its clock pins. The clock
 tree stage picks the tap for each macro by trying the tree nets whose arrival
 plus the chain's delay comes nearest the target, and it stops with an error
-if any macro clock pin ends up outside its window. The offset is measured at
-slow as the late arrival at the pin minus the mean late arrival over the
-``clk`` registers.
+if any macro clock pin lies more than 0.10 ns from the target. The finish
+stage checks the window of 0.15 ns again on the extracted wires and stops
+outside it. The offset is measured at slow as the late arrival at the pin
+minus the mean late arrival over the ``clk`` registers, the macros left out.
 
 The offset follows from three paths at slow, with 0.3 ns of setup
 uncertainty, 50 ps of hold uncertainty and 5% derate:
 
-* Read. The macro's clock-to-output is 7.45 to 7.87 ns (7.87 x 1.05 = 8.26 ns
-  derated), and the capture register next to the pins needs about 0.33 ns of
-  setup, so with a balanced clock 9.71 - 0.3 - 8.26 - 0.33 = 0.82 ns is left
-  for the wire to the capture register. The routed base had 1.06 ns on its
-  worst read (LOSS, clocked level with the registers), while the worst path
-  that neither starts nor ends at a macro had 1.31 ns. Every nanosecond of
-  offset is a nanosecond more on the read.
+* Read. The macro's clock-to-output is 7.45 to 7.87 ns by load and clock
+  slew, 7.847 ns derated at a 0.2 ns clock slew (Budgets), and the capture
+  register next to the pins needs 0.325 ns of setup, so with a balanced clock
+  1.24 ns is left for the wire and the skew. The routed base had 1.06 ns on
+  its worst read (LOSS, clocked level with the registers), while the worst
+  path that neither starts nor ends at a macro had 1.31 ns. An early macro
+  clock adds to the read, but not one for one: a chain shares only the top
+  of the tree with the capture registers, and the 5% derate on the rest of
+  both clock paths takes about a third of the offset. WIN1 of ``rev``, at
+  -0.42 ns, gains 0.25 ns on its read.
 * Address and write. These paths start at registers and end at the macro, so
   they lose what the read gains. The macro's setup on ``A_ADDR``, ``B_ADDR``
   and ``B_DIN`` is negative at slow (-0.9 to -0.2 ns) and 0.3 to 0.85 ns on
@@ -437,14 +441,14 @@ uncertainty, 50 ps of hold uncertainty and 5% derate:
   at slow and, scaled by the faster cells, at fast.
 
 We set the offset to -0.50 ns with a window of +-0.15 ns. At -0.35 ns, the
-late edge of the window, the worst read has about 1.4 ns and no longer sets
-the block's slack, and the hold need at the macro inputs at slow drops by a
-third. At -0.65 ns the address and write paths keep about 2 ns. A larger
-offset would buy hold cells only, at the cost of a longer chain from higher
-in the tree, whose clock path has less in common with the registers' and so
-carries more derate. The window is as wide as two buffers of a chain, which is
-the step in which the tap search moves the arrival, and it covers the change
-from the clock tree stage's estimate to the extracted wires.
+late edge of the window, the worst read gains about 0.23 ns after derate and
+sits near 1.3 ns, level with the logic's worst paths, and the hold need at
+the macro inputs at slow drops by a third. At -0.65 ns the address and write
+paths keep about 2 ns. A larger offset would buy hold cells only, at the cost
+of a longer chain from higher in the tree, whose clock path has still less in
+common with the registers' and so carries more derate. The window is as wide
+as two buffers of a chain, the step in which the tap search moves the
+arrival. At fast the pins lie 0.15 to 0.25 ns early, which no window holds.
 
 Scan
 ----
@@ -460,9 +464,11 @@ Three nets reach most of the flops and are built as trees by script once the
 chains are stitched, because placement and timing repair would otherwise
 string them out as chains of buffers. ``scan_en`` reaches its 6,878 loads
 through a tree 4 deep. Each reset has a tree of its own from the scan-mode
-select behind its synchronizer, 4 deep for the 602 loads of ``rst_n`` and 3
-deep for the 351 of ``axi_rst_n``. In every tree a buffer drives eight loads
-at most and stands at their centre, and repair leaves the tree alone. Before
+select behind its synchronizer, built 4 deep for the 602 loads of ``rst_n``
+and 3 deep for the 351 of ``axi_rst_n``. In every tree a buffer drives eight
+loads at most and stands at their centre, and repair leaves the tree alone.
+Repair may still buffer the short net from the select to the top buffer, so
+the depth from the select to a flop is up to 5 (*Closure hardening*). Before
 the reset trees were built, the reset nets grew to 28 buffers in series in the
 base and 23 in the revision, and in shift mode ``axi_rst_n`` reached its
 flops of the revision 7.85 ns after the pin (*Closure hardening*).

@@ -4,13 +4,17 @@ Closure hardening
 Both outlines passed sign-off before this work, but two parts of their clock
 and reset structure were left to the tools and moved from build to build: the
 clock arrival at the 22 SRAM clock pins, and the fan-out of both resets. The
-locked limits also changed. All layouts here were built from commit 36a6642
-with ``make gds`` (both outlines, the revision from the base's scan netlist)
-and compared with a rebuild of commit 61d3070, whose sign-off is recorded in
-*Second review* and *Revised outline*. The per-macro figures come from ``make
-closure-report``, which times the routed block on the flow's own extraction
-(one session a corner), so they differ from sign-off's by a few tens of ps;
-the sign-off figures are marked as such.
+locked limits also changed. The layouts were built with ``make gds`` (both
+outlines, the revision from the base's scan netlist) from commit 36a6642 and
+again, with the same DEF byte for byte, after the review of the change (R15
+to R20 in *HOPAK-SQT design review*), and compared with a rebuild of commit
+61d3070, whose sign-off is recorded in *Second review* and *Revised outline*.
+The per-macro figures come from ``make closure-report``, which times the
+routed block one corner a session on the finish stage's extraction, with the
+kit's via resistance as sign-off takes it. For the old layouts the finish
+stage of the new scripts was run on their routed databases to get the same
+extraction. Offsets are late arrivals against the mean late register arrival,
+the measure that the specification defines.
 
 Locked limits
 -------------
@@ -35,10 +39,10 @@ Macro clock arrival
 The clock tree stage let the tree builder take the macro clock pins as sinks.
 Its comment said the builder spread them by the slack of each macro's paths.
 The report of the rebuilt 61d3070 layout shows otherwise: LOSS, whose read
-path was the worst of the block (1.064 ns at slow), was clocked level with the
-registers (+0.000 ns), and IN_ORDER, the next worst read (1.234 ns), only
-0.036 ns ahead, while BYTES_HI, with 1.802 ns on its read, was 0.630 ns ahead.
-In the revision LOSS was again last (+0.001 ns, 1.016 ns read). The spread
+path was the worst of the block (1.052 ns at slow), was clocked level with the
+registers (-0.005 ns), and IN_ORDER, the next worst read, only 0.042 ns ahead,
+while BYTES_LO, with 1.8 ns on its read, was 0.666 ns ahead. In the revision
+LOSS was again last (+0.004 ns, 1.002 ns read). The spread
 followed where the builder's clusters joined the tree, not the slack, and the
 comment was wrong. The arrivals had also moved by up to 0.28 ns between two
 builds.
@@ -53,36 +57,37 @@ extra buffers at the chain's end, builds the best twelve in turn and keeps the
 first that lands within 0.075 ns of the target. The target is -0.50 ns from
 the mean late register arrival at slow, with a window of +-0.15 ns, derived in
 *HOPAK-SQT specification*, section Clock tree. After repair the stage checks
-every pin again and stops with an error if one lies outside the window. The
-first revision build of the script stopped there, with LOSS at -0.293 ns after
-five tries with no extra buffers, which is why the extra buffers and the
-twelve tries were added.
+every pin again and stops with an error if one lies more than 0.10 ns from the
+target, and the finish stage checks the window of 0.15 ns on the extracted
+wires. The first revision build of the script stopped at the clock tree
+stage, with LOSS at -0.293 ns after five tries with no extra buffers, which is
+why the extra buffers and the twelve tries were added. The finish stage's
+check, run on the routed databases of 61d3070, stops as it must: "12 macro
+clock pins lie outside -0.50 +- 0.15 ns" in ``base`` and 10 in ``rev``.
 
 The chains are 2 to 7 buffers long in ``base`` and 2 to 6 in ``rev``, from
 tree nets of levels 2 to 7 and 4 to 9. At the end of the clock tree stage all
 22 pins lay between -0.565 and -0.442 ns in ``base`` and between -0.582 and
 -0.471 ns in ``rev``.
 
-Arrivals at the routed block, in ns from the mean register arrival (the
-midpoint of early and late at each pin, as sign-off's port budgets count it).
-A_CLK and B_CLK of one macro are equal within 1 ps in every case but WIN0 of
-the old revision (-0.099 and -0.157 ns), so one figure a macro is given,
-before / after:
+Offsets at the routed block, in ns, before / after. A_CLK and B_CLK of one
+macro are equal within 1 ps in every case but WIN0 of the old revision (-0.110
+and -0.160 ns at slow), so one figure a macro is given:
 
 =========  ===============  ===============  ===============  ===============
 Macro      base slow        base fast        rev slow         rev fast       
 =========  ===============  ===============  ===============  ===============
-BYTES_HI   -0.630 / -0.372  -0.240 / -0.171  -0.597 / -0.438  -0.256 / -0.193
-BYTES_LO   -0.626 / -0.477  -0.258 / -0.205  -0.606 / -0.436  -0.265 / -0.197
-WIN0       -0.109 / -0.428  -0.055 / -0.193  -0.099 / -0.424  -0.047 / -0.181
-WIN1       -0.234 / -0.436  -0.109 / -0.203  -0.146 / -0.398  -0.065 / -0.172
-DUPLICATE  -0.498 / -0.470  -0.217 / -0.207  -0.570 / -0.506  -0.223 / -0.222
-FLAGS      -0.320 / -0.547  -0.145 / -0.221  -0.271 / -0.414  -0.115 / -0.179
-IN_ORDER   -0.037 / -0.564  -0.024 / -0.228  -0.113 / -0.542  -0.039 / -0.232
-LATE       -0.423 / -0.471  -0.164 / -0.193  -0.419 / -0.485  -0.164 / -0.197
-LOSS       +0.000 / -0.570  -0.008 / -0.228  +0.001 / -0.438  +0.008 / -0.188
-REORDERED  -0.383 / -0.362  -0.150 / -0.157  -0.420 / -0.454  -0.165 / -0.184
-SEQ        -0.452 / -0.461  -0.215 / -0.203  -0.515 / -0.470  -0.221 / -0.207
+BYTES_HI   -0.642 / -0.420  -0.233 / -0.213  -0.625 / -0.480  -0.263 / -0.226
+BYTES_LO   -0.666 / -0.519  -0.276 / -0.236  -0.639 / -0.480  -0.276 / -0.232
+WIN0       -0.108 / -0.481  -0.048 / -0.238  -0.110 / -0.455  -0.054 / -0.198
+WIN1       -0.260 / -0.490  -0.126 / -0.251  -0.147 / -0.426  -0.054 / -0.187
+DUPLICATE  -0.528 / -0.509  -0.233 / -0.237  -0.600 / -0.550  -0.241 / -0.254
+FLAGS      -0.342 / -0.585  -0.154 / -0.245  -0.292 / -0.445  -0.126 / -0.196
+IN_ORDER   -0.042 / -0.602  -0.024 / -0.253  -0.116 / -0.590  -0.041 / -0.264
+LATE       -0.440 / -0.486  -0.170 / -0.192  -0.441 / -0.505  -0.179 / -0.199
+LOSS       -0.005 / -0.607  -0.009 / -0.251  +0.004 / -0.480  +0.009 / -0.215
+REORDERED  -0.396 / -0.388  -0.151 / -0.170  -0.443 / -0.472  -0.180 / -0.184
+SEQ        -0.501 / -0.510  -0.254 / -0.242  -0.548 / -0.516  -0.238 / -0.240
 =========  ===============  ===============  ===============  ===============
 
 The worst read path, the worst hold at a macro input and the hold cells that
@@ -91,18 +96,18 @@ repair put in front of the macro inputs, from the same reports:
 =======  ======  ============  =================  =================  =================  ==========
 Outline  Corner  Read before   Read after         Input hold before  Input hold after   Hold cells
 =======  ======  ============  =================  =================  =================  ==========
-base     slow    1.064 (LOSS)  1.534 (REORDERED)  0.193 (BYTES_LO)   0.271 (REORDERED)  283 / 186 
-base     fast    6.323 (LOSS)  6.533 (REORDERED)  0.095 (BYTES_LO)   0.118 (SEQ)        283 / 186 
-rev      slow    1.016 (LOSS)  1.384 (WIN1)       0.207 (BYTES_LO)   0.224 (BYTES_LO)   290 / 226 
-rev      fast    6.301 (LOSS)  6.462 (WIN1)       0.100 (BYTES_LO)   0.105 (BYTES_LO)   290 / 226 
+base     slow    1.052 (LOSS)  1.552 (REORDERED)  0.231 (BYTES_LO)   0.285 (REORDERED)  283 / 186 
+base     fast    6.309 (LOSS)  6.552 (REORDERED)  0.112 (SEQ)        0.125 (BYTES_LO)   283 / 186 
+rev      slow    1.002 (LOSS)  1.374 (WIN1)       0.217 (BYTES_LO)   0.233 (BYTES_LO)   290 / 226 
+rev      fast    6.287 (LOSS)  6.450 (WIN1)       0.107 (SEQ)        0.114 (BYTES_LO)   290 / 226 
 =======  ======  ============  =================  =================  =================  ==========
 
 The tree itself changed more than the macros. With the macros among its
 sinks the builder had spread the registers too, from 0.97 to 1.66 ns of
 latency in ``base`` (0.69 ns of skew, as it reported); without them it
 balanced them to 1.76 to 1.87 ns (0.11 ns), and to 1.94 to 2.04 ns in
-``rev``. The mean register arrival at slow went from 1.362
-to 1.647 ns in ``base`` and from 1.690 to 1.810 ns in ``rev``. That figure got
+``rev``. The mean late register arrival at slow went from 1.507 to 1.792 ns
+in ``base`` and from 1.850 to 1.966 ns in ``rev``. That figure got
 worse, and the chip sees it as a longer latency in the timing models. The
 port budgets follow the mean, so no port path lost time.
 
@@ -139,10 +144,10 @@ that releases the synchronizer, all before / after and in ns:
 =======  =============  ==============  =====  ===============  ===========================
 Outline  Reset          Depth           Loads  Shift, latest    Functional window
 =======  =============  ==============  =====  ===============  ===========================
-base     ``rst_n``      28 / 5          602    5.135 / 1.665    2.417-6.614 / 2.696-3.268
-base     ``axi_rst_n``  16 / 5          351    4.782 / 2.578    2.428-6.133 / 3.016-3.629
-rev      ``rst_n``      20 / 5          602    5.807 / 1.620    2.188-7.599 / 2.964-3.503
-rev      ``axi_rst_n``  23 / 3          351    7.691 / 1.593    2.291-9.012 / 3.021-3.673
+base     ``rst_n``      28 / 5          602    5.157 / 1.686    2.486-6.707 / 2.767-3.352
+base     ``axi_rst_n``  16 / 5          351    4.804 / 2.621    2.482-6.206 / 3.100-3.708
+rev      ``rst_n``      20 / 5          602    5.833 / 1.639    2.244-7.684 / 3.023-3.574
+rev      ``axi_rst_n``  23 / 3          351    7.720 / 1.658    2.335-9.082 / 3.131-3.798
 =======  =============  ==============  =====  ===============  ===========================
 
 Sign-off
@@ -184,25 +189,30 @@ DRC markers, LVS                               0, 10 of 10 / same  0, 10 of 10 /
 =============================================  ==================  ==================
 
 The worst setup path of each outline is still an SRAM read, now 0.51 ns
-(``base``) and 0.36 ns (``rev``) better. Four figures got worse. The clock
-latency rose by 0.28 ns in ``base`` because the builder now balances every
-register to the latest branch instead of spending 0.69 ns of skew. The clock
-slew at typical rose by 7 ps, within its 150 ps limit, for the same deeper
-tree. Cell area rose by 0.4 to 0.5%. The reset trees (220 buffers, 3,491
-um2) and the macro clock chains (50 and 45 buffers, about 1,100 um2) came in,
-and hold repair put in 157 (``base``) and 365 (``rev``) more cells than before
-on register paths, while the clock tree shrank by 3,670 and 1,590 um2. Wire
-length rose by 0.8 and 1.0% (29 and 40 mm), which we did not break down by
-net. The IR drop on VDD rose to 0.410% in ``rev``, with the worst point at a
-clock buffer near the north-east corner of the core (clkbuf_11_9__f_clk at
-3744, 1410 um), where the tree now has more of its buffers; it stays far
-under the 3% limit.
+(``base``) and 0.36 ns (``rev``) better. Six figures got worse, none near its
+limit. The clock latency rose by 0.28 ns in ``base`` because the builder now
+balances every register to the latest branch instead of spending 0.69 ns of
+skew, and the clock slew at typical rose by 7 ps with the deeper tree. Cell
+area rose by 0.4 to 0.5%. The reset trees (220 buffers, 3,491 um2) and the
+macro clock chains (50 and 45 buffers, about 1,100 um2) came in, and hold
+repair put in 157 (``base``) and 365 (``rev``) more cells than before on
+register paths, while the clock tree shrank by 3,670 and 1,590 um2. Wire
+length rose by 0.8 and 1.0% (29 and 40 mm) and power in ``base`` by 0.30 mW,
+which we did not break down by net. The IR drop on VDD rose to 0.410% in
+``rev``, with its worst point at a clock buffer near the north-east corner of
+the core (``clkbuf_11_9__f_clk`` at 3744, 1410 um). We did not trace why the
+worst point moved there; the drop stays far under the 3% limit.
+
+The review's fixes (R15 to R20) changed the scripts and documents but not the
+layouts: ``make gds`` gave the same final DEF of each outline, byte for byte,
+so these sign-off runs stand for them. The release run repeated both on a
+clean clone (*Release 1.0*).
 
 Not checked
 -----------
 
-The per-macro figures rest on the flow's extraction, whose via resistance is
-the platform's (a tenth of the kit's, *Hand-off corners*), so they read a
-few ps better than sign-off's. The fast-corner offsets follow from the slow
-target and are not held to a window of their own. The builder's register
-skew before the change was not examined path by path.
+The fast-corner offsets follow from the slow target and are not held to a
+window of their own (they lie between -0.17 and -0.26 ns). The builder's
+register skew before the change was not examined path by path. The placement
+and repair estimates still use the platform's via resistance; only the finish
+stage's extraction takes the kit's.
