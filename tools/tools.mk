@@ -29,11 +29,12 @@ SRAM_LEF := $(KIT_REF)/sg13g2_sram/lef/$(SRAM_MACRO).lef
 .PHONY: synth equiv equiv-base tools-inputs
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so what
-# depends on it rebuilds on content and never on dates.
+# depends on it rebuilds on content and never on dates. The new copy has the shell's
+# process number in its name, since two make calls on one build may check a stamp at once.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # synthesis
