@@ -48,11 +48,12 @@ LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl $(PLATFORM_DIR
 LAYOUT_SETTINGS = SRAM_MACRO=$(SRAM_MACRO) PLACE_DENSITY=$(PLACE_DENSITY) ROUTE_THREADS=$(ROUTE_THREADS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
-# rerun starts from the first stage whose inputs differ.
+# rerun starts from the first stage whose inputs differ. The new copy has the shell's process
+# number in its name, since two make calls on one build may check a stamp at once.
 define layout_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(LAYOUT_SETTINGS)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ sha256sum $(1); echo '$(LAYOUT_SETTINGS)'; } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 endef
 
 # stage name, script, inputs besides the common ones
