@@ -42,7 +42,7 @@ section Clock tree), by about 0.5 ns at slow and 0.2 ns at fast, and no port
 path starts or ends at an SRAM.
 
 =======  ===========  =========  ==========  =========
-Outline  Clock        Slow (ns)  Typical     Fast (ns)
+Outline  Clock        Slow (ns)  Typ. (ns)   Fast (ns)
 =======  ===========  =========  ==========  =========
 base     ``clk``      1.758      1.114       0.755
 base     ``axi_clk``  1.723      1.106       0.763
@@ -57,7 +57,7 @@ registers of each clock lie within 0.11 ns of their mean.
 The timing models carry the latency in their clock pins as a minimum and a
 maximum clock tree path. The minimum is the arrival at the early SRAM clock
 pins, not at a register, so a chip tree balanced to the midpoint of the two
-would land about 0.2 ns early at slow. *Release 1.0* in ``runs/`` lists both
+would land about 0.27 ns early at slow. *Release 1.0* in ``runs/`` lists both
 paths of each model next to the register arrivals above.
 
 The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``

@@ -19,6 +19,8 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Hand-off corners`_                61d3070  hand-off views  \-         \-     \-         \-        \-         \-
 `Closure hardening`_, base         36a6642  SIGNOFF PASS    +1.550     0      +0.085     0         0          684,134
 `Closure hardening`_, rev          36a6642  SIGNOFF PASS    +1.365     0      +0.095     0         0          691,306
+`Release 1.0`_, base               9a12d3a  SIGNOFF PASS    +1.550     0      +0.085     0         0          684,134
+`Release 1.0`_, rev                9a12d3a  SIGNOFF PASS    +1.365     0      +0.095     0         0          691,306
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -30,6 +32,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Extra DRC rules: extra-drc.rst
 .. _Hand-off corners: handoff-corners.rst
 .. _Closure hardening: closure-hardening.rst
+.. _Release 1.0: release-1.0.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
