@@ -42,6 +42,10 @@ read_sdc -read_dir /opt/signoff sdc/hopak_sqt_func.sdc
 # the clock tree sees the same gated branches as the RTL.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# Each bit of the ID revision field has a tie-high and a tie-low cell, of which only one
+# drives it. Both stay, so that the bit can be changed in metal alone.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sg13g2_tie*"]
+
 synthesize -stages $out/stages -removed $out/reports/removed_registers.txt
 
 # reports
