@@ -40,8 +40,10 @@ module hopak_byte_arbiter
     end
   end
 
+  // A host request is let in only when no FIFO holds an entry from an earlier cycle, and it
+  // takes that cycle. Heads that arrive in it wait one cycle, so they stay behind the request.
   assign any_head = |head_valid;
-  assign serve_heads = !sweep_valid && any_head;
+  assign serve_heads = !sweep_valid && !request_valid && any_head;
   assign pop = serve_heads ? grant : '0;
   assign load_op = sweep_valid || any_head || request_valid;
 
@@ -51,13 +53,13 @@ module hopak_byte_arbiter
     if (sweep_valid) begin
       next_op.kind = OP_SWEEP;
       next_op.stream = sweep_stream;
-    end else if (any_head) begin
+    end else if (request_valid) begin
+      next_op.kind = request_kind;
+      next_op.stream = request_stream;
+    end else begin
       next_op.kind = OP_RECORD;
       next_op.stream = head[grant_port].stream;
       next_op.length = head[grant_port].length;
-    end else begin
-      next_op.kind = request_kind;
-      next_op.stream = request_stream;
     end
   end
 

@@ -81,9 +81,10 @@ module hopak_command_engine
   end
 
   // The op enters both pipelines in the same cycle, and only in a cycle in which no
-  // record or frame end waits at either arbiter. A frame classified after a clear
-  // then also has its bytes added after it, because its frame end can never be
-  // queued ahead of its own record.
+  // record or frame-end FIFO holds an entry from an earlier cycle. Everything that
+  // arrived before that cycle is then through both arbiters, and what arrives in it
+  // waits behind the op, so a frame's record and its frame end never fall on
+  // opposite sides of a command when both had arrived.
   assign request_valid = request_pending && pipelines_idle;
 
   // pipeline request and results

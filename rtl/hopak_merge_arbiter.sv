@@ -40,8 +40,10 @@ module hopak_merge_arbiter
     end
   end
 
+  // A host request is let in only when no FIFO holds an entry from an earlier cycle, and it
+  // takes that cycle. Heads that arrive in it wait one cycle, so they stay behind the request.
   assign any_head = |head_valid;
-  assign serve_heads = !sweep_valid && any_head;
+  assign serve_heads = !sweep_valid && !request_valid && any_head;
   assign pop = serve_heads ? grant : '0;
   assign load_op = sweep_valid || any_head || request_valid;
 
@@ -51,14 +53,14 @@ module hopak_merge_arbiter
     if (sweep_valid) begin
       next_op.kind = OP_SWEEP;
       next_op.stream = 16'(sweep_stream);
-    end else if (any_head) begin
+    end else if (request_valid) begin
+      next_op.kind = request_kind;
+      next_op.stream = 16'(request_stream);
+    end else begin
       next_op.kind = OP_RECORD;
       next_op.port = grant_port;
       next_op.stream = head[grant_port].stream;
       next_op.sequence_number = head[grant_port].sequence_number;
-    end else begin
-      next_op.kind = request_kind;
-      next_op.stream = 16'(request_stream);
     end
   end
 

@@ -10,6 +10,7 @@ module hopak_record_fifo #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic             holding,
   output logic             dropped
 );
 
@@ -29,6 +30,7 @@ module hopak_record_fifo #(
 
   assign head_valid = push_valid | ~empty;
   assign head_data = empty ? push_data : entry[read_pointer[1:0]];
+  assign holding = ~empty;
 
   // store and release
   logic store;

@@ -129,10 +129,12 @@ module hopak_sqt
   frame_end_t [PORTS-1:0]              frame_end;
   logic [PORTS-1:0]                    errored_signature;
   logic [PORTS-1:0]                    record_head_valid;
+  logic [PORTS-1:0]                    record_holding;
   signature_record_t [PORTS-1:0]       record_head;
   logic [PORTS-1:0]                    record_pop;
   logic [PORTS-1:0]                    record_dropped;
   logic [PORTS-1:0]                    frame_end_head_valid;
+  logic [PORTS-1:0]                    frame_end_holding;
   frame_end_t [PORTS-1:0]              frame_end_head;
   logic [PORTS-1:0]                    frame_end_pop;
   logic [PORTS-1:0]                    frame_end_dropped;
@@ -188,6 +190,7 @@ module hopak_sqt
       .pop         (record_pop[port]),
       .head_valid  (record_head_valid[port]),
       .head_data   (record_head[port]),
+      .holding     (record_holding[port]),
       .dropped     (record_dropped[port])
     );
 
@@ -202,6 +205,7 @@ module hopak_sqt
       .pop         (frame_end_pop[port]),
       .head_valid  (frame_end_head_valid[port]),
       .head_data   (frame_end_head[port]),
+      .holding     (frame_end_holding[port]),
       .dropped     (frame_end_dropped[port])
     );
   end
@@ -212,7 +216,7 @@ module hopak_sqt
   op_kind_t               request_kind;
   logic [STREAM_BITS-1:0] request_stream;
 
-  assign pipelines_idle = !(|record_head_valid) && !(|frame_end_head_valid);
+  assign pipelines_idle = !(|record_holding) && !(|frame_end_holding);
 
   // classify path
   logic         classify_op_valid;

@@ -1,4 +1,4 @@
-# HOPAK-SQT sign-off settings shared by release 1.0 and the ECO of release 1.1
+# HOPAK-SQT sign-off settings shared by both outlines
 include = "signoff/hopak_sqt.limits.toml"
 
 # axi_clk is clk divided by two at the clock generator and arrives edge-aligned
