@@ -8,6 +8,7 @@
     "rtl/hopak_classify_stage.sv",
     "rtl/hopak_clock_gate.sv",
     "rtl/hopak_command_engine.sv",
+    "rtl/hopak_constant_bit.sv",
     "rtl/hopak_counter_stage.sv",
     "rtl/hopak_host_interface.sv",
     "rtl/hopak_init_sweep.sv",

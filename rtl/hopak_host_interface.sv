@@ -78,7 +78,18 @@ module hopak_host_interface
   localparam logic [11:0] ADDRESS_PORT_STATISTICS   = 12'h040;
   localparam logic [11:0] ADDRESS_UNKNOWN_STREAMS   = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h5351_0000 + 32'(WINDOW_BITS);
+  localparam logic [7:0] WINDOW_FIELD = 8'(WINDOW_BITS);
+
+  // ID revision field
+  logic [7:0] revision;
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    hopak_constant_bit #(
+      .VALUE (REVISION[bit_index])
+    ) u_bit (
+      .value (revision[bit_index])
+    );
+  end
 
   logic busy;
 
@@ -228,7 +239,7 @@ module hopak_host_interface
       endcase
     end else begin
       case (read_offset)
-        ADDRESS_ID:                read_word = ID_VALUE;
+        ADDRESS_ID:                read_word = {16'h5351, revision, WINDOW_FIELD};
         ADDRESS_STATUS:            read_word = {30'b0, busy, tracking};
         ADDRESS_COMMAND:           read_word = {6'b0, command_stream, 14'b0, command_kind};
         ADDRESS_RESULT_EXPECTED:   read_word = result_expected;
