@@ -39,15 +39,17 @@ estimate_parasitics -placement
 
 # macro clocks at a set offset
 # Each macro's two clock pins hang on a chain of buffers from one net of the ungated clk tree,
-# a buffer every 350 um at most and the last just outside the halo at the pins. Of the tree
+# a buffer every 500 um at most and the last just outside the halo at the pins. Of the tree
 # nets that drive seven loads or fewer, the one whose arrival plus the chain's delay is
-# nearest the target is taken, and up to five are tried. Offsets are late arrivals at slow
+# nearest the target is taken, and up to thirty are tried. Offsets are late arrivals at slow
 # against the mean late arrival of the clk registers, and the target and window are derived
 # in the specification (Clock tree).
 # The stage holds the pins to +-0.10 ns of the target, so that the routed block, which the
 # finish stage checks, stays within the window of +-0.15 ns.
 set stage_window 0.10
-set stage_length 350.0
+# On the kit's wire models a stage of 500 um of Metal4 adds about 6 ps of wire delay to the
+# buffer's own, so longer stages cost little and let a far macro reach an earlier tap.
+set stage_length 500.0
 
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -193,9 +195,9 @@ foreach inst $macros {
     }
   }
 
-  # The first choice that lands within half the window is kept, else the closest of twelve.
+  # The first choice that lands within half the window is kept, else the closest of thirty.
   set tried {}
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 11] {
+  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 29] {
     lassign $candidate miss output extra
     lassign [build_branch $inst $index $output $x $y $extra] stages objects
     estimate_parasitics -placement

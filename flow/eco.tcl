@@ -1,12 +1,10 @@
-# Command entry ECO on the routed database of release 1.0
+# ECO on a routed database: a patch script's edits, then placement, repair and routing of
+# what it touched alone
 #
-# The patch is written against register and clock-gate pins, whose names survive synthesis
-# and layout. Every old net stays, and new cells go between it and the pin that it fed:
-#   - the request is let in once no FIFO holds an entry, which the FIFO pointers tell;
-#   - in that cycle both op registers load the request, the last-served pointers hold, and
-#     each FIFO stores what arrives, as a FIFO does when its head is not popped;
-#   - the op registers and their valid flags load even when only the other pipeline had an
-#     arrival, and request_pending falls in that cycle.
+# A patch is written against register and clock-gate pins, whose names survive synthesis and
+# layout, and either adds cells (new_cell, patch_pin) or joins spare cells of the pool
+# (take_spare, join_spare). With ECO_METAL_ONLY set to 1, every cell stays where it is and
+# the stage stops if one is added, moved or resized, so only the metal layers change.
 
 set layout_corners {slow fast}
 set ::clock_tree_built 1
@@ -24,7 +22,7 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
-# placement before the change, to show afterwards that no 1.0 cell moved
+# placement before the change, to show afterwards that no old cell moved
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -99,131 +97,81 @@ proc patch_pin {inst pin master old_input inputs} {
   $iterm connect $output
 }
 
-# idle: no FIFO holds an entry
-set fifos {}
-foreach port {0 1 2 3} {
-  lappend fifos "g_port\[$port\].u_record_fifo" "g_port\[$port\].u_frame_end_fifo"
-}
-set command_inst [register_inst u_command.request_pending]
-set empties {}
-foreach fifo $fifos {
-  set near [register_inst "$fifo.write_pointer\[0\]"]
-  set differs {}
-  foreach bit {0 1 2} {
-    lappend differs [new_cell sg13g2_xor2_1 [list A [register_q "$fifo.write_pointer\[$bit\]"] \
-      B [register_q "$fifo.read_pointer\[$bit\]"]] $near]
-  }
-  lappend empties [new_cell sg13g2_nor3_1 [list A [lindex $differs 0] B [lindex $differs 1] \
-    C [lindex $differs 2]] $near]
-}
-set some_held_low [new_cell sg13g2_nand4_1 [list A [lindex $empties 0] B [lindex $empties 1] \
-  C [lindex $empties 2] D [lindex $empties 3]] $command_inst]
-set some_held_high [new_cell sg13g2_nand4_1 [list A [lindex $empties 4] B [lindex $empties 5] \
-  C [lindex $empties 6] D [lindex $empties 7]] $command_inst]
-set idle [new_cell sg13g2_nor2_1 [list A $some_held_low B $some_held_high] $command_inst]
+# spare cells
+# A patch takes a spare of a kind, the free one nearest a cell, and joins it: each named
+# input leaves its tie net for the net given, and the output, which the pool leaves open,
+# drives a new net that move_pin hands to a register or clock-gate pin.
+set taken_spares {}
+set changed_nets {}
 
-# request let in
-set pending [register_q u_command.request_pending]
-set let_in [new_cell sg13g2_and2_1 [list A $pending B $idle] $command_inst]
-
-# request_pending: set when a stream command is taken, cleared when it is let in
-# take = request and not acknowledge, tracking, not running, and the kind is not CLEAR_STATISTICS
-set tracking [register_q "u_init_sweep.sweep_count\[10\]"]
-set stream_kind [new_cell sg13g2_nand2_1 [list A [register_q "u_host.command_kind\[0\]"] \
-  B [register_q "u_host.command_kind\[1\]"]] $command_inst]
-set idle_engine [new_cell sg13g2_nor2_1 [list A [register_q u_command.command_acknowledge] \
-  B [register_q u_command.running]] $command_inst]
-set take [new_cell sg13g2_and4_1 [list A [register_q u_host.command_request] B $idle_engine \
-  C $tracking D $stream_kind] $command_inst]
-patch_pin $command_inst D sg13g2_mux2_1 A0 [list A1 $take S $let_in]
-
-# The sweep keeps its priority over the request at the op registers.
-set op_let_in [new_cell sg13g2_and2_1 [list A $let_in B $tracking] $command_inst]
-set op_let_in_low [new_cell sg13g2_nand2_1 [list A $let_in B $tracking] $command_inst]
-
-# request op fields
-# The command kinds READ, CLEAR and READ_CLEAR (0 to 2) become the op kinds 1 to 3, and
-# CLEAR_STATISTICS the op kind 1, so op kind bit 1 is k0 xor k1 and bit 0 is not (k0 and not k1).
-set kind0 [register_q "u_command.operation_kind\[0\]"]
-set kind1 [register_q "u_command.operation_kind\[1\]"]
-set op_kind1 [new_cell sg13g2_xor2_1 [list A $kind0 B $kind1] $command_inst]
-set op_kind0 [new_cell sg13g2_nand2b_1 [list A_N $kind1 B $kind0] $command_inst]
-
-# Each op bit takes the request's value, or 0 where the request has none. Fields, from the
-# top bit down: kind 3, port 2, stream 16, sequence 32 (classify); kind 3, stream 10,
-# length 16 (bytes).
-proc patch_op {arbiter width stream_low} {
-  global let_in op_let_in op_let_in_low op_kind1 op_kind0
-  for {set bit 0} {$bit < $width} {incr bit} {
-    set flop [register_inst "$arbiter.op\[$bit\]"]
-    set stream_bit [expr {$bit - $stream_low}]
-    if {$bit == $width - 2} {
-      patch_pin $flop D sg13g2_mux2_1 A0 [list A1 $op_kind1 S $op_let_in]
-    } elseif {$bit == $width - 3} {
-      patch_pin $flop D sg13g2_mux2_1 A0 [list A1 $op_kind0 S $op_let_in]
-    } elseif {$stream_bit >= 0 && $stream_bit < 10} {
-      patch_pin $flop D sg13g2_mux2_1 A0 [list A1 [register_q "u_command.operation_stream\[$stream_bit\]"] S $op_let_in]
-    } else {
-      patch_pin $flop D sg13g2_and2_1 A [list B $op_let_in_low]
+proc take_spare {master near} {
+  global block taken_spares
+  set near_box [$near getBBox]
+  set best {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master || ![string match spare_* [$inst getName]]
+        || [lsearch -exact $taken_spares $inst] >= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - [$near_box xMin]) + abs([$box yMin] - [$near_box yMin])}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
     }
   }
-
-  # The request loads the op register even when only the other pipeline's FIFOs had an
-  # arrival, which kept the old request out of this arbiter.
-  patch_pin [register_inst $arbiter.op_valid] D sg13g2_or2_1 A [list B $let_in]
-  patch_pin [register_inst $arbiter.u_op_gate.u_cell] GATE sg13g2_or2_1 A [list B $let_in]
-}
-patch_op u_merge_arbiter 53 32
-patch_op u_byte_arbiter 29 16
-
-# last-served pointers hold
-set let_in_low [new_cell sg13g2_nand2_1 [list A $pending B $idle] $command_inst]
-foreach arbiter {u_merge_arbiter u_byte_arbiter} {
-  set gate [register_inst $arbiter.u_pointer_gate.u_cell]
-  patch_pin $gate GATE sg13g2_and2_1 A [list B $let_in_low]
+  if {$best eq {}} {
+    error "no free spare $master"
+  }
+  lassign $best distance inst
+  lappend taken_spares $inst
+  puts [format "ECO: spare %s taken, %.1f um from %s" [$inst getName] [microns $distance] [$near getName]]
+  return $inst
 }
 
-# Each FIFO stores its arrival. It is empty in that cycle, so the write pointer moves on by
-# the arrival and the entry under the write pointer is loaded.
-foreach port {0 1 2 3} {
-  foreach {fifo arrival} [list u_record_fifo u_search.record_valid u_frame_end_fifo u_search.frame_end_valid] {
-    set fifo "g_port\[$port\].$fifo"
-    set push [register_q "g_port\[$port\].$arrival"]
-    set pointer {}
-    foreach bit {0 1 2} {
-      lappend pointer [register_q "$fifo.write_pointer\[$bit\]"]
-    }
-    set near [register_inst "$fifo.write_pointer\[0\]"]
-
-    # pointer plus the arrival
-    set sum0 [new_cell sg13g2_xor2_1 [list A [lindex $pointer 0] B $push] $near]
-    set carry1 [new_cell sg13g2_and2_1 [list A [lindex $pointer 0] B $push] $near]
-    set sum1 [new_cell sg13g2_xor2_1 [list A [lindex $pointer 1] B $carry1] $near]
-    set carry2 [new_cell sg13g2_and2_1 [list A [lindex $pointer 1] B $carry1] $near]
-    set sum2 [new_cell sg13g2_xor2_1 [list A [lindex $pointer 2] B $carry2] $near]
-    foreach bit {0 1 2} sum [list $sum0 $sum1 $sum2] {
-      patch_pin [register_inst "$fifo.write_pointer\[$bit\]"] D sg13g2_mux2_1 A0 [list A1 $sum S $let_in]
-    }
-
-    # entry under the write pointer
-    set store_low [new_cell sg13g2_nand2_1 [list A $let_in B $push] $near]
-    set pointer0_low [new_cell sg13g2_inv_1 [list A [lindex $pointer 0]] $near]
-    set pointer1_low [new_cell sg13g2_inv_1 [list A [lindex $pointer 1]] $near]
-    foreach entry {0 1 2 3} {
-      set bit0 [expr {$entry & 1 ? $pointer0_low : [lindex $pointer 0]}]
-      set bit1 [expr {$entry & 2 ? $pointer1_low : [lindex $pointer 1]}]
-      set gate [register_inst "$fifo.g_entry\[$entry\].u_entry_gate.u_cell"]
-      set load [new_cell sg13g2_nor3_1 [list A $store_low B $bit1 C $bit0] $gate]
-      patch_pin $gate GATE sg13g2_or2_1 A [list B $load]
+proc join_spare {inst inputs} {
+  global block eco_count changed_nets
+  incr eco_count
+  set output [odb::dbNet_create $block eco_net_$eco_count]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $inputs $pin]} {
+      lappend changed_nets [$iterm getNet] [dict get $inputs $pin]
+      $iterm disconnect
+      $iterm connect [dict get $inputs $pin]
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+      lappend changed_nets $output
     }
   }
+  return $output
 }
 
-puts "ECO: [llength $new_insts] cells added"
+proc move_pin {inst pin net} {
+  global changed_nets
+  set iterm [$inst findITerm $pin]
+  lappend changed_nets [$iterm getNet] $net
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# the change itself
+# The patch is a Tcl file of the release that needs it, named by ECO_PATCH. It edits the
+# database with the procedures above and below, and nothing else.
+if {![info exists ::env(ECO_PATCH)] || $::env(ECO_PATCH) eq ""} {
+  error "ECO_PATCH names no patch script"
+}
+source $::env(ECO_PATCH)
+
+puts "ECO: [llength $new_insts] cells added, [llength $taken_spares] spares joined"
 global_connect
 
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
+if {$metal_only && [llength $new_insts]} {
+  error "a metal-only ECO adds no cells, and this patch added [llength $new_insts]"
+}
+
 # placement
-# Every 1.0 cell is locked while detailed placement finds sites for the new ones.
+# Every old cell is locked while detailed placement finds sites for the new ones.
 set statuses [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] < 0} {
@@ -238,8 +186,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Repair works on the change alone. The 1.0 cells and every net that no new cell touches are
-# kept as they are, so repair can only add buffers and delay cells on the nets of the patch.
+# Repair works on the change alone. The old cells and every net that the patch did not touch
+# are kept as they are, so repair can only add buffers and delay cells on the patch's nets.
 set kept [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] < 0} {
@@ -254,6 +202,9 @@ foreach inst $new_insts {
       dict set patch_nets [[$iterm getNet] getName] 1
     }
   }
+}
+foreach net $changed_nets {
+  dict set patch_nets [$net getName] 1
 }
 set kept_nets [dict create]
 foreach net [$block getNets] {
@@ -282,10 +233,16 @@ proc release_old_cells {} {
   }
 }
 
-# Nets of every cell that is new since 1.0 lose their wires, and the router lays them again.
+# Nets of every new cell and every net that the patch changed lose their wires, and the
+# router lays them again.
 proc reroute_changed {} {
-  global block before
+  global block before changed_nets
   set touched [dict create]
+  foreach net $changed_nets {
+    if {![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
   foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} {
       continue
@@ -305,14 +262,16 @@ proc reroute_changed {} {
   return [dict keys $touched]
 }
 
-# timing repair on placement estimates
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0.1
-lock_old_cells
-detailed_placement
-release_old_cells
+# timing repair on placement estimates, which adds cells and so has no place in a metal-only change
+if {!$metal_only} {
+  estimate_parasitics -placement
+  repair_design
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.1
+  lock_old_cells
+  detailed_placement
+  release_old_cells
+}
 
 # route
 set_thread_count $::env(ROUTE_THREADS)
@@ -326,11 +285,8 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0
   -output_drc $layout_dir/9_route_drc.rpt -verbose 1
 
 # hold on extracted wires, as the route stage does
-foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
-}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::extraction_rules
 write_spef $layout_dir/9_route_eco.spef
 read_spef $layout_dir/9_route_eco.spef
 foreach corner {slow fast} {
@@ -339,8 +295,10 @@ foreach corner {slow fast} {
 }
 set count_before [llength [$block getInsts]]
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 0.05
+if {!$metal_only} {
+  repair_timing -setup -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin 0.05
+}
 if {[llength [$block getInsts]] != $count_before} {
   lock_old_cells
   detailed_placement
@@ -354,7 +312,7 @@ if {[llength [$block getInsts]] != $count_before} {
 }
 check_antennas -report_file $layout_dir/9_route_antenna.rpt
 
-# The 1.0 cells and nets get back their own don't-touch marks.
+# The old cells and nets get back their own don't-touch marks.
 foreach inst [$block getInsts] {
   if {[dict exists $kept [$inst getName]]} {
     $inst setDoNotTouch [dict get $kept [$inst getName]]
@@ -366,7 +324,7 @@ foreach net [$block getNets] {
   }
 }
 
-# record: what was added, and proof that no 1.0 cell moved, changed or went
+# record: what was added, and proof that no old cell moved, changed or went
 set added 0
 set changed {}
 set found [dict create]
@@ -388,7 +346,10 @@ dict for {name state} $before {
 puts "ECO: $added cells added ([llength $new_insts] of the patch, [expr {$added - [llength $new_insts]}] from repair),\
   [llength $removed] removed, [llength $changed] moved or resized, [llength $rerouted] nets routed again"
 if {[llength $removed] || [llength $changed]} {
-  error "1.0 cells removed ([join $removed {, }]) or moved or resized ([join $changed {, }])"
+  error "old cells removed ([join $removed {, }]) or moved or resized ([join $changed {, }])"
+}
+if {$metal_only && $added} {
+  error "a metal-only ECO adds no cells, and $added were added"
 }
 
 # Plain fill only: the kit's decap cells break rule M1.b beside some cells.

@@ -8,17 +8,9 @@ load_stage 9_route
 # Extraction drops the router's patches from the database, so it is written first.
 save_stage final
 
-# via resistance
-# The platform's wire models give each via a tenth of the kit's resistance, which serves the
-# estimates of placement and repair. The extraction takes the technology LEF's values, as
-# sign-off does, in kohm a cut.
-foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
-}
-
 # The extractor writes its result to SPEF, and the timer reads it back from there.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::extraction_rules
 write_spef $layout_dir/final.spef
 read_spef $layout_dir/final.spef
 

@@ -141,6 +141,22 @@ if {$revision} {
   source $::env(FLOW_DIR)/pins.tcl
 }
 
+# ID revision field
+# Each bit has a tie-high and a tie-low cell, and a metal-only change moves the bit's net from
+# one to the other, so both are kept from repair, which would merge or drop them.
+set revision_cells [find_insts *u_host.g_revision*]
+if {[llength $revision_cells] != 16} {
+  error "[llength $revision_cells] constant cells of the ID revision field, 16 expected"
+}
+foreach inst $revision_cells {
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # pass-through fences
 # Each 256-bit stage is fenced into the column beside its own pins, or the placer would pull
 # both stages toward the middle of the 3.8 mm bus and spend the pin budgets on wire.

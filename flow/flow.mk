@@ -8,8 +8,11 @@ LAYOUT_SDC ?= sdc/hopak_sqt_func.sdc
 # The revised outline starts from the base's scan-inserted netlist, the last one before
 # placement repair, and takes its side pins from the base's DEF of that stage.
 BASE_LAYOUT_DIR ?= $(BUILD)/layout/base
-# An ECO variant (base-eco, rev-eco) starts from its outline's routed 1.0 database.
+# An ECO variant (base-eco, rev-eco) starts from its outline's routed database and applies
+# the patch script ECO_PATCH; ECO_METAL_ONLY=1 holds it to the metal layers.
 ECO_OF := $(patsubst %-eco,%,$(filter %-eco,$(LAYOUT_VARIANT)))
+ECO_PATCH ?=
+ECO_METAL_ONLY ?= 0
 ECO_START := $(if $(ECO_OF),$(BUILD)/layout/$(ECO_OF)/final.odb)
 
 ifeq ($(LAYOUT_VARIANT),rev)
@@ -28,6 +31,9 @@ endif
 SYNTH_AREA ?= $(BUILD)/synth/area.txt
 PLACE_DENSITY ?= 0.6
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+EXTRACTION_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# kit (the default) or platform, for a comparison of the wire estimates only
+LAYOUT_WIRE_MODELS ?= kit
 
 .PHONY: floorplan global-place place global-route layout-reports layout-picture closure-report floorplan-picture \
 	check-floorplan check-floorplan-bad check-pins check-pins-bad layout-inputs clock-tree route gds \
@@ -46,12 +52,15 @@ LAYOUT_ENV = LAYOUT_VARIANT=$(LAYOUT_VARIANT) BASE_DEF=$(BASE_DEF) BASE_VARS=$(B
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_NETLIST=$(LAYOUT_NETLIST) SYNTH_AREA=$(SYNTH_AREA) \
 	PLACE_DENSITY=$(PLACE_DENSITY) SRAM_MACRO=$(SRAM_MACRO) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	SRAM_LEF=$(SRAM_LEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
-	CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST) ECO_START=$(ECO_START)
+	CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST) ECO_START=$(ECO_START) \
+	EXTRACTION_RULES=$(EXTRACTION_RULES) LAYOUT_WIRE_MODELS=$(LAYOUT_WIRE_MODELS) ECO_PATCH=$(ECO_PATCH) \
+	ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 
 # Every stage reads these besides its own script and the stage before it.
-LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl $(PLATFORM_DIR)/setRC.tcl \
+LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl $(EXTRACTION_RULES) \
 	$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
-LAYOUT_SETTINGS = SRAM_MACRO=$(SRAM_MACRO) PLACE_DENSITY=$(PLACE_DENSITY) ROUTE_THREADS=$(ROUTE_THREADS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
+LAYOUT_SETTINGS = SRAM_MACRO=$(SRAM_MACRO) PLACE_DENSITY=$(PLACE_DENSITY) ROUTE_THREADS=$(ROUTE_THREADS) \
+	LAYOUT_WIRE_MODELS=$(LAYOUT_WIRE_MODELS) $(shell $(LAYOUT_TOOL) -version 2>&1 | head -1)
 
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so a
 # rerun starts from the first stage whose inputs differ. The new copy has the shell's process
@@ -75,7 +84,7 @@ endef
 layout-inputs:
 
 ifneq ($(ECO_OF),)
-# The outline's 1.0 layout is brought up to date first; the stamp then holds its hash.
+# The outline's layout is brought up to date first; the stamp then holds its hash.
 layout-inputs: eco-start
 .PHONY: eco-start
 eco-start:
@@ -84,7 +93,7 @@ eco-start:
 $(ECO_START): eco-start
 	@test -f $@
 
-$(eval $(call layout_stage,9_route,eco,$(ECO_START) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
+$(eval $(call layout_stage,9_route,eco,$(ECO_START) $(ECO_PATCH) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 else ifeq ($(LAYOUT_VARIANT),rev)
 $(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(BASE_DEF) $(BASE_VARS) flow/macros.tcl flow/pins_from_base.tcl))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
@@ -101,12 +110,12 @@ $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_plac
 endif
 ifeq ($(ECO_OF),)
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_pdn.odb))
-$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/$(PLACED_STAGE).odb))
+$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/spares.tcl))
 $(eval $(call layout_stage,7_global_route,global_route,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_clock_tree,clock_tree,$(LAYOUT_DIR)/6_place.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_clock_tree.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 endif
-$(eval $(call layout_stage,final,finish,$(LAYOUT_DIR)/9_route.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(PLATFORM_DIR)/rcx_patterns.rules))
+$(eval $(call layout_stage,final,finish,$(LAYOUT_DIR)/9_route.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 
 # GDS from the routed DEF, with the kit's own layouts of the cells and the SRAM
 PYTHON_EXE ?= python3
@@ -132,36 +141,24 @@ floorplan-picture: $(LAYOUT_DIR)/final.odb flow/floorplan_picture.py
 	convert $(LAYOUT_DIR)/floorplan_full.png +dither -colors 24 -strip $(FLOORPLAN_PNG)
 
 # Sign-off of the block: both outlines rebuilt to GDS, then the whole sign-off run on each,
-# side by side, and the project's own checks. Release 1.1 (the default) signs off the ECO
-# layouts that the 1.0 databases give; SIGNOFF_RELEASE=1.0 signs off those databases. It ends
-# with one verdict line for each outline and one for the checks, and fails unless all pass.
-SIGNOFF_RELEASE ?= 1.1
+# side by side, and the project's own checks. It ends with one verdict line for each outline
+# and one for the checks, and fails unless all pass.
 SIGNOFF_CORES ?= 7
 # --record writes the runs' figures into runs/signoff.csv, which later runs are held to
 SIGNOFF_FLAGS ?=
 SIGNOFF_DIR ?= $(BUILD)/signoff
+SIGNOFF_VARIANTS := base rev
 SIGNOFF_RUN_base = signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_RUN_rev = signoff run signoff/hopak_sqt_rev.toml -D variant=rev
-SIGNOFF_RUN_base-eco = signoff run $(ECO_CONFIG) -D variant=base
-SIGNOFF_RUN_rev-eco = signoff run $(ECO_CONFIG) -D variant=rev
-ifeq ($(SIGNOFF_RELEASE),1.0)
-SIGNOFF_VARIANTS := base rev
-SIGNOFF_CHECKS = scan-shift-base scan-shift-rev xcheck check-floorplan-base check-floorplan-rev check-pins-final
-else
-SIGNOFF_VARIANTS := base-eco rev-eco
-SIGNOFF_CHECKS = scan-shift-base-eco scan-shift-rev-eco xcheck-eco check-floorplan-base check-floorplan-rev \
-	check-pins-eco equiv-rev-eco
-endif
+SIGNOFF_CHECKS = scan-shift-base scan-shift-rev xcheck check-floorplan-base check-floorplan-rev check-pins-final \
+	equiv-rev-final check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev \
+	check-revision-base check-revision-rev
 
 signoff:
 	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) gds LAYOUT_VARIANT=$$variant || exit 1; done
 	mkdir -p $(SIGNOFF_DIR)
-	$(if $(filter 1.1,$(SIGNOFF_RELEASE)),$(MAKE) eco-synth)
 	pids=; for variant in $(SIGNOFF_VARIANTS); do \
-		case $$variant in \
-			base) run='$(SIGNOFF_RUN_base)';; rev) run='$(SIGNOFF_RUN_rev)';; \
-			base-eco) run='$(SIGNOFF_RUN_base-eco)';; rev-eco) run='$(SIGNOFF_RUN_rev-eco)';; \
-		esac; \
+		case $$variant in base) run='$(SIGNOFF_RUN_base)';; rev) run='$(SIGNOFF_RUN_rev)';; esac; \
 		$$run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/hopak_sqt-$$variant > $(SIGNOFF_DIR)/$$variant.log 2>&1 & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid; done; true
 	status=0; for check in $(SIGNOFF_CHECKS); do \
@@ -169,21 +166,22 @@ signoff:
 			&& echo "$$check: pass" || { echo "$$check: FAIL, see $(SIGNOFF_DIR)/$$check.log"; status=1; }; \
 	done > $(SIGNOFF_DIR)/checks.log; \
 	cat $(SIGNOFF_DIR)/checks.log; \
-	echo; echo "== verdicts, release $(SIGNOFF_RELEASE)"; \
+	echo; echo "== verdicts"; \
 	for variant in $(SIGNOFF_VARIANTS); do \
 		verdict=$$(grep -E '^SIGNOFF ' $(SIGNOFF_DIR)/$$variant.log | tail -1); \
 		echo "$$variant: $${verdict:-no verdict, see $(SIGNOFF_DIR)/$$variant.log}"; \
 		case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1;; esac; \
 	done; \
-	if grep -q FAIL $(SIGNOFF_DIR)/checks.log; then echo "project checks: FAIL"; \
-	else echo "project checks: PASS ($(words $(SIGNOFF_CHECKS)) of $(words $(SIGNOFF_CHECKS)))"; fi; \
+	passed=$$(grep -c ': pass$$' $(SIGNOFF_DIR)/checks.log); ran=$$(grep -c -E ': (pass|FAIL)' $(SIGNOFF_DIR)/checks.log); \
+	if [ "$$passed" -eq $(words $(SIGNOFF_CHECKS)) ]; then echo "project checks: PASS ($$passed of $$ran)"; \
+	else echo "project checks: FAIL ($$passed of $$ran passed, $(words $(SIGNOFF_CHECKS)) listed)"; status=1; fi; \
 	exit $$status
 
 # the project's checks on each routed outline
 # The revision keeps the base's chains, so the base's stitch log gives their lengths.
-.PHONY: signoff-checks scan-shift-base scan-shift-rev scan-shift-base-eco scan-shift-rev-eco check-floorplan-base \
-	check-floorplan-rev check-pins-final
-scan-shift-base scan-shift-rev scan-shift-base-eco scan-shift-rev-eco: scan-shift-%:
+.PHONY: scan-shift-base scan-shift-rev check-floorplan-base check-floorplan-rev check-pins-final equiv-rev-final \
+	check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev
+scan-shift-base scan-shift-rev: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/layout/$*/final.v \
 		SCAN_STITCH_LOG=$(BASE_LAYOUT_DIR)/5_scan_stitch.log CHECKS_DIR=$(BUILD)/checks/$*
 
@@ -194,19 +192,12 @@ check-pins-final:
 	$(MAKE) --no-print-directory check-pins LAYOUT_VARIANT=rev \
 		PINS_BASE_DEF=$(BASE_LAYOUT_DIR)/final.def PINS_DEF=$(BUILD)/layout/rev/final.def
 
-# release 1.1: the ECO layouts of both outlines, the revision's logic against the base's
-.PHONY: check-pins-eco equiv-rev-eco xcheck-eco
-check-pins-eco:
-	$(MAKE) --no-print-directory check-pins LAYOUT_VARIANT=rev \
-		PINS_BASE_DEF=$(BUILD)/layout/base-eco/final.def PINS_DEF=$(BUILD)/layout/rev-eco/final.def
+# the routed revision against the base's scan netlist that it was built from
+equiv-rev-final:
+	$(MAKE) --no-print-directory equiv-base NETLIST=$(BUILD)/layout/rev/final.v
 
-equiv-rev-eco:
-	$(MAKE) --no-print-directory equiv-base NETLIST=$(BUILD)/layout/rev-eco/final.v \
-		EQUIV_BASE_NETLIST=$(BUILD)/layout/base-eco/final.v
-
-xcheck-eco: eco-sources
-	$(MAKE) --no-print-directory xcheck RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_DIR)/synth \
-		CHECKS_DIR=$(BUILD)/checks/eco
+check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev:
+	$(MAKE) --no-print-directory $(subst -$(lastword $(subst -, ,$@)),,$@) LAYOUT_VARIANT=$(lastword $(subst -, ,$@))
 
 # The kit's extra DRC rules run for over an hour on this die, so the whole sign-off leaves them
 # out ([decks] in the shared settings) and this target runs the drc check alone with them, from
@@ -214,14 +205,12 @@ xcheck-eco: eco-sources
 EXTRA_DRC_DIR = $(BUILD)/extra-drc
 EXTRA_DRC_RUN_base = hopak_sqt.toml
 EXTRA_DRC_RUN_rev = hopak_sqt_rev.toml -D variant=rev
-EXTRA_DRC_RUN_base-eco = hopak_sqt_eco.toml -D variant=base
-EXTRA_DRC_RUN_rev-eco = hopak_sqt_eco.toml -D variant=rev
 drc-extra: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(EXTRA_DRC_DIR)
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a patience = 4' signoff/hopak_sqt_block.toml \
 		> $(EXTRA_DRC_DIR)/hopak_sqt_block.toml
 	grep -q '^extra_rules = true' $(EXTRA_DRC_DIR)/hopak_sqt_block.toml
-	for config in hopak_sqt hopak_sqt_rev hopak_sqt_eco; do \
+	for config in hopak_sqt hopak_sqt_rev; do \
 		sed -e 's|include = "signoff/hopak_sqt_block.toml"|include = "$(EXTRA_DRC_DIR)/hopak_sqt_block.toml"|' \
 			-e 's|include = "signoff/hopak_sqt.toml"|include = "$(EXTRA_DRC_DIR)/hopak_sqt.toml"|' \
 			signoff/$$config.toml > $(EXTRA_DRC_DIR)/$$config.toml; \
@@ -281,7 +270,7 @@ check-pins-bad: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	@grep -q 'FAIL mac0_tdata\[0\] (south) at' $(LAYOUT_DIR)/pin_moved.log
 	@echo "the pin check failed on the moved pin, as expected"
 
-# hand-off views of both outlines of the release (SIGNOFF_RELEASE, 1.1 by default)
+# hand-off views of both outlines
 .PHONY: handoff handoff-outline
 handoff:
 	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) handoff-outline LAYOUT_VARIANT=$$variant || exit 1; done

@@ -8,19 +8,12 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
 load_stage final
 
-# via resistance
-# The platform's wire models, loaded with every stage, give each via a tenth of the kit's
-# resistance. The extraction must take the kit's own values, as sign-off does. They are in
-# ohms a cut here, and set_layer_rc takes kohm.
-foreach {via ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
-}
 
 # nominal wires
 set corner $::env(HANDOFF_CORNER)
 set nominal $::env(HANDOFF_DIR)/logs/nominal_$corner.spef
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::extraction_rules
 write_spef $nominal
 
 # wires of this corner

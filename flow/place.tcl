@@ -9,6 +9,10 @@ if {$::env(LAYOUT_VARIANT) eq "rev"} {
   load_stage 5_scan_stitch
 }
 
+# spare cells, placed by the registers that global placement gave each unit
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares
+
 # port buffers
 # Every port that switches gets a buffer of its own between its pin and the logic. The
 # buffers of the pass-through pins join the fence of their stage, whose column covers those
@@ -29,6 +33,22 @@ foreach {pattern fence} {tx_in_data* pass_through_west_stage tx_out_data* pass_t
   }
 }
 insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets scan_mode] -buffer_name scan_mode_port -net_name scan_mode_port
+
+# An input that buffer_ports passed over (rst_n in this layout) gets its buffer by hand too.
+# The clock pins are left to the tree.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name in {clk axi_clk}} {
+    continue
+  }
+  set loads [[$bterm getNet] getITerms]
+  if {[llength $loads] == 0 || ([llength $loads] == 1
+      && [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+    continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $name] -buffer_name ${name}_port -net_name ${name}_port
+  puts "$name: port buffer inserted"
+}
 estimate_parasitics -placement
 
 repair_design

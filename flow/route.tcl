@@ -48,7 +48,7 @@ write_db $layout_dir/9_route_detailed.odb
 # extracted wires, as an ECO: every net of a new, resized or moved cell loses its wire, and
 # the router lays those nets again.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::extraction_rules
 write_spef $layout_dir/9_route_detailed.spef
 read_spef $layout_dir/9_route_detailed.spef
 

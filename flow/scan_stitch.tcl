@@ -202,9 +202,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
-# tie cells left without a load
+# tie cells left without a load, but for the kept constant cells of the ID revision field
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -74,10 +74,63 @@ proc read_constraints {} {
   }
 }
 
+# wire models
+# Every stage estimates and extracts with the kit's own figures, which sign-off's extraction
+# also takes. Resistance is each routing layer's sheet resistance at the layer's width and each
+# cut's resistance, from the technology LEF. Capacitance comes from the kit's extraction rules:
+# the densest pattern of each layer, a wire between the layers below and above it with
+# neighbours at minimum spacing, coupling and ground together. The LEF's own capacitance
+# leaves out the neighbours and came out a third below the extracted wires of this block.
+# Resistance goes in kohm and capacitance in pF, a micron or a cut. LAYOUT_WIRE_MODELS=platform
+# loads the platform's fitted figures instead, for comparison runs only.
+proc rules_capacitance {layer_number} {
+  set file [open $::extraction_rules]
+  set lines [split [read $file] \n]
+  close $file
+  set above [expr {$layer_number + 1}]
+  set below [expr {$layer_number - 1}]
+  foreach pattern [list "Metal $layer_number OVER $below UNDER $above" "Metal $layer_number UNDER $above"] {
+    set index [lsearch -exact $lines $pattern]
+    if {$index < 0} {
+      continue
+    }
+    if {![string match "DIST count *" [lindex $lines [expr {$index + 1}]]]} {
+      error "no distance table after '$pattern' in $::extraction_rules"
+    }
+    lassign [lindex $lines [expr {$index + 2}]] spacing coupling ground
+    return [expr {$coupling + $ground}]
+  }
+  error "no pattern for layer $layer_number in $::extraction_rules"
+}
+
 proc set_wire_models {} {
-  source $::platform_dir/setRC.tcl
+  if {[info exists ::env(LAYOUT_WIRE_MODELS)] && $::env(LAYOUT_WIRE_MODELS) eq "platform"} {
+    source $::platform_dir/setRC.tcl
+  } else {
+    set tech [[ord::get_db] getTech]
+    set units [$tech getDbUnitsPerMicron]
+    set ::wire_models {}
+    foreach layer [$tech getLayers] {
+      set name [$layer getName]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 5} {
+        set width [expr {double([$layer getWidth]) / $units}]
+        set resistance [expr {[$layer getResistance] / $width / 1000.0}]
+        set capacitance [rules_capacitance [$layer getRoutingLevel]]
+        set_layer_rc -layer $name -resistance $resistance -capacitance $capacitance
+        lappend ::wire_models [format {%s %.3e kohm/um %.3e pF/um} $name $resistance $capacitance]
+      } elseif {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+        set_layer_rc -via $name -resistance [expr {[$layer getResistance] / 1000.0}]
+        lappend ::wire_models [format {%s %.4f kohm a cut} $name [expr {[$layer getResistance] / 1000.0}]]
+      }
+    }
+    set_wire_rc -signal -layers {Metal2 Metal3}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+  }
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 }
+
+# The kit's extraction rules, which sign-off also reads
+set ::extraction_rules $::env(EXTRACTION_RULES)
 
 proc load_stage {name} {
   read_db $::layout_dir/$name.odb
