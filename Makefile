@@ -11,24 +11,24 @@ RTL_FILES := rtl/hopak_pkg.sv $(filter-out rtl/hopak_pkg.sv,$(sort $(wildcard rt
 -include tb/bench.mk
 -include flow/flow.mk
 -include model/model.mk
--include eco/eco.mk
+-include scripts/checks.mk
 -include tools/checks.mk
 
 .PHONY: help
 help:
-	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds closure-report floorplan-picture routed-picture layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad xcheck xcheck-bad model signoff drc-extra handoff handoff-outline check-handoff-bad handoff-compare handoff-compare-bad eco-sources eco-synth eco-bench eco-bench-1.0 eco-equiv eco-layout ci"
-	@echo "signoff and handoff cover both outlines of release 1.1 (SIGNOFF_RELEASE=1.0 for release 1.0); the other layout targets take LAYOUT_VARIANT=base (the default), rev, base-eco or rev-eco"
+	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds closure-report floorplan-picture routed-picture layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad xcheck xcheck-bad model signoff drc-extra handoff handoff-outline check-handoff-bad handoff-compare handoff-compare-bad check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad ci"
+	@echo "signoff and handoff cover both outlines; the other layout targets take LAYOUT_VARIANT=base (the default) or rev, and base-eco or rev-eco with ECO_PATCH"
 
 # continuous integration steps, called one by one from .ci/run
 SIGNOFF_CONFIG := signoff/hopak_sqt.toml
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-checks ci-revision ci-eco
+.PHONY: ci ci-function ci-place ci-equiv ci-early ci-floorplan ci-checks ci-revision ci-revision-field
 ci:
 	bash .ci/run
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/ci-function
 
 ci-place:
 	$(MAKE) global-place
@@ -52,8 +52,6 @@ ci-revision:
 	$(MAKE) global-place check-floorplan check-pins check-pins-bad LAYOUT_VARIANT=rev
 	$(MAKE) equiv-base NETLIST=$(BUILD)/layout/rev/4_global_place.v
 
-# the patched RTL and bench of release 1.1, and its bench failing on the 1.0 RTL
-ci-eco:
-	$(MAKE) eco-sources
-	signoff run $(ECO_CONFIG) -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-eco
-	$(MAKE) eco-bench-1.0
+# the ID revision field read from the synthesized netlist's constant cells
+ci-revision-field:
+	$(MAKE) check-revision check-revision-bad REVISION_NETLIST=$(BUILD)/synth/hopak_sqt.v

@@ -1,0 +1,367 @@
+#!/usr/bin/env python3
+"""Holds the spare cell pool of a placed or routed hopak_sqt DEF to its reach and ties."""
+
+import argparse
+import re
+import sys
+
+UNITS = (
+    ("g_port[0].", "search0"),
+    ("g_port[1].", "search1"),
+    ("g_port[2].", "search2"),
+    ("g_port[3].", "search3"),
+    ("u_merge_arbiter.", "classify"),
+    ("u_classify.", "classify"),
+    ("u_byte_arbiter.", "bytes"),
+    ("u_bytes.", "bytes"),
+    ("u_pass_through.west_stage", "pass_west"),
+    ("u_pass_through.east_stage", "pass_east"),
+    ("u_host.", "host"),
+    ("u_host_reset.", "host"),
+    ("u_command.", "host"),
+    ("u_statistics.", "host"),
+    ("u_init_sweep.", "host"),
+    ("u_core_reset.", "host"),
+)
+TIE_FANOUT = 8
+TIE_LOW = "sg13g2_tielo"
+TIE_HIGH = "sg13g2_tiehi"
+SPARE_NAME = re.compile(r"spare_(\w+?)_(\d+)_(tie_low_\d+|tie_high|\w+_\d+)$")
+PRINTED_PER_UNIT = 5
+
+
+class DefError(Exception):
+    pass
+
+
+def read_lef(paths):
+    """Size and signal pin directions of every macro."""
+    macros = {}
+    for path in paths:
+        macro = None
+        pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro = {"size": (0.0, 0.0), "inputs": set(), "outputs": set(), "supplies": set()}
+                    macros[words[1]] = macro
+                elif macro is None:
+                    continue
+                elif words[0] == "SIZE" and len(words) >= 4:
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and len(words) > 1:
+                    pin = words[1]
+                elif pin and words[0] == "DIRECTION":
+                    if words[1] == "INPUT":
+                        macro["inputs"].add(pin)
+                    elif words[1] == "OUTPUT":
+                        macro["outputs"].add(pin)
+                elif pin and words[0] == "USE" and words[1] in ("POWER", "GROUND"):
+                    macro["supplies"].add(pin)
+                elif pin and words == ["END", pin]:
+                    pin = None
+    for macro in macros.values():
+        macro["inputs"] -= macro["supplies"]
+        macro["outputs"] -= macro["supplies"]
+    return macros
+
+
+def section(text, name):
+    """Statements of one DEF section, checked against the count in its header."""
+    match = re.search(rf"^\s*{name} (\d+) ;(.*?)^\s*END {name}\b", text, re.S | re.M)
+    if not match:
+        raise DefError(f"no {name} section")
+    statements = [s.strip() for s in match.group(2).split(";")]
+    statements = [s for s in statements if s]
+    if len(statements) != int(match.group(1)):
+        raise DefError(f"{name}: {len(statements)} statements, header says {match.group(1)}")
+    for statement in statements:
+        if not statement.startswith("- "):
+            raise DefError(f"{name}: cannot read '{statement[:60]}'")
+    return statements
+
+
+class Design:
+    def __init__(self, path, macros):
+        with open(path) as file:
+            text = file.read()
+        units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        if not units:
+            raise DefError("no UNITS DISTANCE MICRONS")
+        scale = float(units.group(1))
+
+        # components, with their centres
+        self.components = {}
+        for statement in section(text, "COMPONENTS"):
+            words = statement.split()
+            name, master = words[1], words[2]
+            centre = None
+            for status in ("PLACED", "FIXED", "FIRM", "COVER"):
+                if status in words:
+                    at = words.index(status)
+                    if words[at + 1] != "(" or words[at + 4] != ")":
+                        raise DefError(f"COMPONENTS: cannot read the place of {name}")
+                    if master not in macros:
+                        raise DefError(f"{name}: master {master} is in no LEF")
+                    width, height = macros[master]["size"]
+                    if words[at + 5] in ("E", "W", "FE", "FW"):
+                        width, height = height, width
+                    centre = (int(words[at + 2]) / scale + width / 2.0, int(words[at + 3]) / scale + height / 2.0)
+            self.components[name] = {"master": master, "centre": centre}
+
+        # ports, with their directions
+        self.port_directions = {}
+        for statement in section(text, "PINS"):
+            words = statement.split()
+            direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+            self.port_directions[words[1]] = direction
+
+        # connections of every net, up to its first property
+        self.members = {}
+        self.net_of = {}
+        for statement in section(text, "NETS"):
+            head = re.split(r"\s\+\s", statement, maxsplit=1)[0]
+            name = head.split(None, 2)[1]
+            members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            self.members[name] = members
+            for member in members:
+                self.net_of[member] = name
+
+
+def unit_of(name):
+    plain = name.replace("\\", "")
+    for prefix, unit in UNITS:
+        if plain.startswith(prefix):
+            return unit
+    return None
+
+
+def is_register(name, master):
+    return master.startswith(("sg13g2_df", "sg13g2_sdf")) and not name.startswith("spare_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--kind", action="append", required=True, help="master=count of one cluster")
+    parser.add_argument("--reach-um", type=float, required=True)
+    args = parser.parse_args()
+
+    kinds = {}
+    for kind in args.kind:
+        master, _, count = kind.partition("=")
+        kinds[master] = int(count)
+    faults = []
+
+    def fault(text, count=1):
+        print(f"FAIL {text}")
+        faults.extend([text] * count)
+
+    try:
+        macros = read_lef(args.lef)
+        design = Design(args.def_file, macros)
+    except (OSError, DefError, ValueError, IndexError) as error:
+        fault(f"{args.def_file}: {error}")
+        print(f"spare pool: FAIL ({len(faults)} faults)")
+        return 1
+    components = design.components
+
+    # clusters from the cell names
+    clusters = {}
+    spare_of = {}
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            fault(f"{name}: not a spare cell name")
+            continue
+        key = f"spare_{match.group(1)}_{match.group(2)}"
+        cluster = clusters.setdefault(key, {"cells": [], "ties": [], "counts": {}})
+        role = match.group(3)
+        master = component["master"]
+        spare_of[name] = key
+        if role.startswith("tie_"):
+            wanted = TIE_HIGH if role == "tie_high" else TIE_LOW
+            if master != wanted:
+                fault(f"{name}: master {master}, not {wanted}")
+            cluster["ties"].append(name)
+        else:
+            if master not in kinds:
+                fault(f"{name}: master {master} is not a spare kind")
+            cluster["cells"].append(name)
+            cluster["counts"][master] = cluster["counts"].get(master, 0) + 1
+        if component["centre"] is None:
+            fault(f"{name} is not placed")
+    if not clusters:
+        fault(f"{args.def_file} holds no spare cell")
+
+    # complete clusters and the spread of their cell centres
+    complete = {}
+    for key, cluster in sorted(clusters.items()):
+        short = [f"{master} {cluster['counts'].get(master, 0)} of {count}"
+                 for master, count in kinds.items() if cluster["counts"].get(master, 0) < count]
+        if short:
+            fault(f"cluster {key} is incomplete: {', '.join(short)}")
+            continue
+        centres = [components[name]["centre"] for name in cluster["cells"] + cluster["ties"]]
+        if None in centres:
+            continue
+        sums = [x + y for x, y in centres]
+        differences = [x - y for x, y in centres]
+        complete[key] = (max(sums), min(sums), max(differences), min(differences))
+
+    # The largest Manhattan distance from a point to a set of points is found from the
+    # extremes of x + y and x - y over the set.
+    def distances(x, y):
+        s, d = x + y, x - y
+        return [(max(s_high - s, s - s_low, d_high - d, d - d_low), key)
+                for key, (s_high, s_low, d_high, d_low) in complete.items()]
+
+    # registers by unit
+    units = {}
+    for name, component in components.items():
+        if not is_register(name, component["master"]):
+            continue
+        unit = unit_of(name)
+        if unit is None:
+            fault(f"register {name} belongs to no unit")
+            continue
+        if component["centre"] is None:
+            fault(f"register {name} is not placed")
+            continue
+        units.setdefault(unit, []).append(name)
+
+    # reach of every register
+    # clusters: complete clusters within reach of any register of the unit; fewest: the
+    # fewest within reach of one register, which bounds the change that any spot can take
+    print(f"{'unit':10} {'registers':>9} {'clusters':>8} {'fewest':>6} {'worst_um':>9}  worst register")
+    for unit in sorted(units):
+        worst = (-1.0, None, None)
+        covering = set()
+        beyond = []
+        fewest = None
+        for name in sorted(units[unit]):
+            found = distances(*components[name]["centre"])
+            reached = [key for distance, key in found if distance <= args.reach_um]
+            covering.update(reached)
+            fewest = len(reached) if fewest is None else min(fewest, len(reached))
+            distance, nearest = min(found, default=(float("inf"), None))
+            if distance > worst[0]:
+                worst = (distance, name, nearest)
+            if distance > args.reach_um:
+                beyond.append((distance, name, nearest))
+        print(f"{unit:10} {len(units[unit]):9d} {len(covering):8d} {fewest:6d} {worst[0]:9.1f}  {worst[1]}")
+        for distance, name, nearest in sorted(beyond, reverse=True)[:PRINTED_PER_UNIT]:
+            fault(f"register {name} ({unit}) is {distance:.1f} um from the nearest complete cluster "
+                  f"({nearest}), over {args.reach_um:g} um")
+        if len(beyond) > PRINTED_PER_UNIT:
+            fault(f"{len(beyond) - PRINTED_PER_UNIT} more registers of {unit} are over "
+                  f"{args.reach_um:g} um from every complete cluster", len(beyond) - PRINTED_PER_UNIT)
+
+    # inputs of the spare cells, each on a tie of its own cluster
+    clock_drivers = {}
+    for key, cluster in sorted(clusters.items()):
+        for name in sorted(cluster["cells"]):
+            macro = macros.get(components[name]["master"])
+            if macro is None:
+                continue
+            for pin in sorted(macro["inputs"]):
+                net = design.net_of.get((name, pin))
+                if net is None:
+                    fault(f"{name} {pin} is on no net")
+                    continue
+                members = design.members[net]
+                if pin == "CLK":
+                    driver = clock_driver(design, macros, net)
+                    if driver is None:
+                        fault(f"{name} CLK is on {net}, which reaches no clock port")
+                    else:
+                        clock_drivers[driver] = clock_drivers.get(driver, 0) + 1
+                    continue
+                tie, tie_pin = (f"{key}_tie_high", "L_HI") if pin == "RESET_B" else (None, "L_LO")
+                ties = [inst for inst, member_pin in members
+                        if member_pin == tie_pin and spare_of.get(inst) == key and inst in cluster["ties"]]
+                if tie and tie not in ties:
+                    fault(f"{name} {pin} is on {net}, not on the tie-high net of {key}")
+                elif not ties:
+                    fault(f"{name} {pin} is on {net}, which no tie-low cell of {key} drives")
+
+        # outputs left open
+        for name in sorted(cluster["cells"]):
+            macro = macros.get(components[name]["master"])
+            for pin in sorted(macro["outputs"] if macro else ()):
+                net = design.net_of.get((name, pin))
+                if net and len(design.members[net]) > 1:
+                    others = [f"{inst}/{member_pin}" for inst, member_pin in design.members[net]
+                              if (inst, member_pin) != (name, pin)]
+                    fault(f"{name} {pin} is on {net} with {len(others)} other pins ({others[0]})")
+
+        # loads of the ties
+        for tie in sorted(cluster["ties"]):
+            pin = "L_HI" if tie.endswith("_tie_high") else "L_LO"
+            net = design.net_of.get((tie, pin))
+            if net is None:
+                continue
+            loads = [member for member in design.members[net] if member != (tie, pin)]
+            if len(loads) > TIE_FANOUT:
+                fault(f"{tie} drives {len(loads)} pins on {net}, over {TIE_FANOUT}")
+            for inst, load_pin in loads:
+                macro = macros.get(components.get(inst, {}).get("master"))
+                if spare_of.get(inst) != key or inst not in cluster["cells"] or not macro \
+                        or load_pin not in macro["inputs"]:
+                    fault(f"{tie} drives {inst} {load_pin} on {net}, not a spare input of {key}")
+
+    # totals
+    cells = [name for cluster in clusters.values() for name in cluster["cells"]]
+    ties = [name for cluster in clusters.values() for name in cluster["ties"]]
+
+    def area(names):
+        return sum(macros[components[n]["master"]]["size"][0] * macros[components[n]["master"]]["size"][1]
+                   for n in names if components[n]["master"] in macros)
+
+    print(f"clusters {len(clusters)} ({len(complete)} complete and placed), spare cells {len(cells)}, "
+          f"tie cells {len(ties)}")
+    print(f"spare cell area {area(cells):.1f} um2, tie cells {area(ties):.1f} um2, "
+          f"together {area(cells) + area(ties):.1f} um2")
+    if clock_drivers:
+        print("spare flop clocks: " + ", ".join(f"{count} {driver}" for driver, count in sorted(clock_drivers.items())))
+    if faults:
+        print(f"spare pool: FAIL ({len(faults)} faults)")
+        return 1
+    print("spare pool: PASS")
+    return 0
+
+
+def clock_driver(design, macros, net):
+    """What drives a clock net, and the port that it comes from through buffers and clock gates."""
+    first = None
+    for _ in range(64):
+        driver = None
+        for inst, pin in design.members.get(net, []):
+            if inst == "PIN" and design.port_directions.get(pin) == "INPUT":
+                driver = (inst, pin)
+            elif pin in macros.get(design.components.get(inst, {}).get("master"), {}).get("outputs", ()):
+                driver = (inst, pin)
+        if driver is None:
+            return None
+        if driver[0] == "PIN":
+            return f"on {first} from port {driver[1]}" if first else f"on port {driver[1]}"
+        master = design.components[driver[0]]["master"]
+        first = first or master
+        inputs = macros[master]["inputs"]
+        if "CLK" in inputs:
+            net = design.net_of.get((driver[0], "CLK"))
+        elif inputs == {"A"}:
+            net = design.net_of.get((driver[0], "A"))
+        else:
+            return None
+    return None
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,76 @@
+# Spare pool, hand-off pin file and ID revision field of a routed outline
+
+CHECKS_DIR ?= $(BUILD)/checks
+
+.PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad
+
+# spare pool
+# A metal-only fix must find a complete cluster within 200 um of every register.
+SPARES_DEF ?= $(LAYOUT_DIR)/final.def
+SPARE_REACH_UM ?= 200
+SPARE_KINDS ?= sg13g2_inv_1=2 sg13g2_nand2_1=2 sg13g2_nor2_1=2 sg13g2_and2_1=1 sg13g2_or2_1=1 sg13g2_xor2_1=1 \
+	sg13g2_mux2_1=1 sg13g2_a21oi_1=1 sg13g2_o21ai_1=1 sg13g2_buf_4=1 sg13g2_sdfrbpq_1=1
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	$(addprefix --kind ,$(SPARE_KINDS)) --reach-um $(SPARE_REACH_UM)
+SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
+
+check-spares:
+	$(CHECK_SPARES) $(SPARES_DEF)
+
+# The check must fail on a copy with the pass_east clusters moved to the core's south-west
+# corner, a nand2 input off its tie and an inverter output on a signal net.
+check-spares-bad:
+	mkdir -p $(SPARES_BAD_DIR)
+	python3 tests/cases/spare_faults.py $(SPARES_DEF) $(SPARES_BAD_DIR)/spare_faults.def
+	@if $(CHECK_SPARES) $(SPARES_BAD_DIR)/spare_faults.def > $(SPARES_BAD_DIR)/check.log 2>&1; then \
+		cat $(SPARES_BAD_DIR)/check.log; echo "the spare check passed a faulty pool"; exit 1; fi
+	@cat $(SPARES_BAD_DIR)/check.log
+	@grep -q '^FAIL register u_pass_through\.east_stage.* (pass_east) is [0-9.]* um from the nearest complete cluster' \
+		$(SPARES_BAD_DIR)/check.log || { echo "the spare check missed the moved pass_east clusters"; exit 1; }
+	@grep -q '^FAIL spare_[a-z0-9_]*_nand2_1_[0-9]* [AB] is on no net' $(SPARES_BAD_DIR)/check.log \
+		|| { echo "the spare check missed the untied nand2 input"; exit 1; }
+	@grep -q '^FAIL spare_[a-z0-9_]*_inv_1_[0-9]* Y is on .* with [0-9]* other pins' $(SPARES_BAD_DIR)/check.log \
+		|| { echo "the spare check missed the joined inverter output"; exit 1; }
+	@echo "the spare check failed on all three faults, as expected"
+
+# hand-off pin file
+# Both outlines of a later release are held to the pin files of release 1.1.
+PIN_OUTLINE = $(if $(filter rev rev-eco,$(LAYOUT_VARIANT)),rev,base)
+PIN_FILE ?= signoff/pins/hopak_sqt_$(PIN_OUTLINE)_pins.csv
+PIN_DEF ?= $(LAYOUT_DIR)/final.def
+PIN_FILE_BAD_DIR = $(CHECKS_DIR)/pin_file_bad
+
+check-pin-file:
+	python3 scripts/check_pin_file.py $(PIN_FILE) $(PIN_DEF)
+
+# The check must fail on a copy with verdict_data[0] moved one track east.
+check-pin-file-bad:
+	mkdir -p $(PIN_FILE_BAD_DIR)
+	python3 tests/cases/pin_file_fault.py $(PIN_DEF) $(PIN_FILE_BAD_DIR)/pin_moved.def
+	@if python3 scripts/check_pin_file.py $(PIN_FILE) $(PIN_FILE_BAD_DIR)/pin_moved.def \
+		> $(PIN_FILE_BAD_DIR)/check.log 2>&1; then \
+		cat $(PIN_FILE_BAD_DIR)/check.log; echo "the pin file check passed a moved pin"; exit 1; fi
+	@cat $(PIN_FILE_BAD_DIR)/check.log
+	@grep -q '^FAIL verdict_data\[0\]: .* north in the DEF, .* north in the pin file' $(PIN_FILE_BAD_DIR)/check.log \
+		|| { echo "the pin file check failed, but not on verdict_data[0]"; exit 1; }
+	@echo "the pin file check failed on verdict_data[0], as expected"
+
+# ID revision field
+REVISION_NETLIST ?= $(LAYOUT_DIR)/final.v
+REVISION_PACKAGE ?= rtl/hopak_pkg.sv
+CHECK_REVISION = python3 scripts/check_revision.py --package $(REVISION_PACKAGE)
+REVISION_BAD_DIR = $(CHECKS_DIR)/revision_bad
+
+check-revision:
+	$(CHECK_REVISION) $(REVISION_NETLIST)
+
+# The check must fail on a copy whose bit 1 reads from its other constant cell.
+check-revision-bad:
+	mkdir -p $(REVISION_BAD_DIR)
+	python3 tests/cases/revision_fault.py $(REVISION_NETLIST) $(REVISION_BAD_DIR)/revision_fault.v
+	@if $(CHECK_REVISION) $(REVISION_BAD_DIR)/revision_fault.v > $(REVISION_BAD_DIR)/check.log 2>&1; then \
+		cat $(REVISION_BAD_DIR)/check.log; echo "the revision check passed a moved bit"; exit 1; fi
+	@cat $(REVISION_BAD_DIR)/check.log
+	@grep -q '^FAIL bit 1: reads [01] from u_' $(REVISION_BAD_DIR)/check.log \
+		|| { echo "the revision check failed, but not on bit 1"; exit 1; }
+	@echo "the revision check failed on bit 1, as expected"
