@@ -157,6 +157,23 @@ foreach inst $revision_cells {
   }
 }
 
+# The revision's netlist holds the base's spare cells, and the kept ones are kept again here.
+if {$revision} {
+  foreach inst [find_insts spare_*] {
+    if {[is_flop [[$inst getMaster] getName]]} {
+      continue
+    }
+    $inst setDoNotTouch 1
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}
+
 # pass-through fences
 # Each 256-bit stage is fenced into the column beside its own pins, or the placer would pull
 # both stages toward the middle of the 3.8 mm bus and spend the pin budgets on wire.

@@ -100,17 +100,17 @@ $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 
 # The base is built only where it is missing, so the revision never changes its start, and
 # on the thread count that its layout was signed off with.
-$(sort $(LAYOUT_NETLIST) $(BASE_DEF) $(BASE_VARS)):
+$(sort $(LAYOUT_NETLIST) $(BASE_DEF) $(BASE_VARS) $(BASE_LAYOUT_DIR)/spares.rpt):
 	$(MAKE) global-place LAYOUT_VARIANT=base LAYOUT_THREADS=8
 else
 $(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(SYNTH_AREA) flow/macros.tcl flow/pins.tcl))
 $(eval $(call layout_stage,2_scan_replace,scan_replace,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/2_scan_replace.odb))
-$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT_DIR)/4_global_place.odb flow/spares.tcl))
 endif
 ifeq ($(ECO_OF),)
 $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT_DIR)/3_pdn.odb))
-$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/spares.tcl))
+$(eval $(call layout_stage,6_place,place,$(LAYOUT_DIR)/$(PLACED_STAGE).odb $(if $(filter rev,$(LAYOUT_VARIANT)),$(BASE_LAYOUT_DIR)/spares.rpt flow/spares.tcl)))
 $(eval $(call layout_stage,7_global_route,global_route,$(LAYOUT_DIR)/6_place.odb))
 $(eval $(call layout_stage,8_clock_tree,clock_tree,$(LAYOUT_DIR)/6_place.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_clock_tree.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))

@@ -9,9 +9,11 @@ if {$::env(LAYOUT_VARIANT) eq "rev"} {
   load_stage 5_scan_stitch
 }
 
-# spare cells, placed by the registers that global placement gave each unit
-source $::env(FLOW_DIR)/spares.tcl
-insert_spares
+# The revision's spares go to their anchors, from the base's record of the pool.
+if {$::env(LAYOUT_VARIANT) eq "rev"} {
+  source $::env(FLOW_DIR)/spares.tcl
+  place_spares_at_anchors [file dirname $::env(BASE_VARS)]/spares.rpt
+}
 
 # port buffers
 # Every port that switches gets a buffer of its own between its pin and the logic. The
@@ -63,6 +65,7 @@ check_layout
 
 report_design_area
 report_worst_slack -max
+report_worst_slack -min
 report_tns
 
 save_stage 6_place

@@ -7,6 +7,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 8
 
+# spare cells, placed by the registers that the first placement gave each unit, so that their
+# flops join the chains
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares
+
 # clock root of each scan flop
 # The trace goes back through clock gates and buffers to a port. An inverter on the way
 # would make a falling-edge chain, which the plan has none of.
@@ -442,6 +447,9 @@ foreach synchronizer {u_core_reset u_host_reset} prefix {core_reset_tree host_re
 
 global_connect
 global_placement -incremental -density $::env(PLACE_DENSITY)
+foreach inst [find_insts spare_*] {
+  $inst setPlacementStatus PLACED
+}
 
 check_layout
 save_stage 5_scan_stitch

@@ -1,4 +1,5 @@
-# Spare cell pool, inserted after global placement (specification, Late changes)
+# Spare cell pool, inserted after the first global placement, before the chains are stitched
+# (specification, Late changes)
 
 # cluster contents, as kind and count
 set spare_kinds {
@@ -16,10 +17,11 @@ set spare_kinds {
 }
 
 # A metal-only fix reaches 200 um from a register to every cell of a cluster. Clusters are
-# planned 150 um from every register, and the rest is left for legal placement, which spreads
-# a cluster over about 20 um.
-set spare_bin 150.0
-set spare_cover 150.0
+# planned 130 um from every register, and the rest is left for the placement after the chains
+# are stitched, which moves registers by up to about 50 um, and for legal placement, which
+# spreads a cluster over about 20 um.
+set spare_bin 130.0
+set spare_cover 130.0
 
 # A tie cell drives at most eight inputs, the library's fanout limit.
 set spare_tie_fanout 8
@@ -95,7 +97,7 @@ proc insert_spares {} {
     set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    lappend registers [list $x $y [spare_unit [$inst getName]] [clock_root $inst]]
+    lappend registers [list $x $y [spare_unit [$inst getName]] [clock_root $inst] [$inst getName]]
   }
 
   # macros with their halos, where no cluster can stand
@@ -149,7 +151,7 @@ proc insert_spares {} {
   set tie_low [$db findMaster sg13g2_tielo]
   set tie_high [$db findMaster sg13g2_tiehi]
   set report [open $::layout_dir/spares.rpt w]
-  puts $report "cluster unit clock x_um y_um"
+  puts $report "cluster unit clocks x_um y_um anchor"
   set count 0
   set cluster 0
   foreach site $sites {
@@ -163,9 +165,9 @@ proc insert_spares {} {
       }
     }
     set unit [lindex [lsort -stride 2 -index 1 -integer -decreasing $units] 0]
-    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $clocks] 0]
+    set flop_clocks [dict keys [lsort -stride 2 -index 1 -integer -decreasing $clocks]]
     set prefix spare_${unit}_$cluster
-    puts $report [format "%s %s %s %.2f %.2f" $prefix $unit $clock $x $y]
+    puts $report [format "%s %s %s %.2f %.2f %s" $prefix $unit [join $flop_clocks ,] $x $y [lindex $site 4]]
 
     # A cluster inside a fence joins the fence's group.
     set group {}
@@ -185,6 +187,10 @@ proc insert_spares {} {
     set tie_loads 0
     set cells {}
     foreach {kind number} $spare_kinds {
+      # A cluster among registers of both clocks gets a flop on each, the busier one first.
+      if {[is_flop $kind]} {
+        set number [llength $flop_clocks]
+      }
       for {set index 0} {$index < $number} {incr index} {
         set inst [odb::dbInst_create $block [$db findMaster $kind] ${prefix}_[string range $kind 7 end]_$index]
         lappend cells $inst
@@ -194,14 +200,20 @@ proc insert_spares {} {
             continue
           }
           if {$pin eq "CLK"} {
-            $iterm connect [[$block findBTerm $clock] getNet]
+            $iterm connect [[$block findBTerm [lindex $flop_clocks $index]] getNet]
+          } elseif {$pin eq "SCE"} {
+            $iterm connect [[$block findBTerm scan_en] getNet]
+          } elseif {$pin eq "SCD"} {
+            continue
           } elseif {$pin eq "RESET_B"} {
-            set tie [odb::dbInst_create $block $tie_high ${prefix}_tie_high]
-            set net [odb::dbNet_create $block ${prefix}_high]
-            [$tie findITerm L_HI] connect $net
-            $iterm connect $net
-            lappend cells $tie
-            lappend tie_nets $net
+            if {![info exists high_net]} {
+              set tie [odb::dbInst_create $block $tie_high ${prefix}_tie_high]
+              set high_net [odb::dbNet_create $block ${prefix}_high]
+              [$tie findITerm L_HI] connect $high_net
+              lappend cells $tie
+              lappend tie_nets $high_net
+            }
+            $iterm connect $high_net
           } else {
             if {$tie_loads % $spare_tie_fanout == 0} {
               set number_of_ties [expr {$tie_loads / $spare_tie_fanout}]
@@ -217,11 +229,13 @@ proc insert_spares {} {
         }
       }
     }
+    unset -nocomplain high_net
 
-    # Repair and fill keep every cell but the flop, which the clock tree must be free to reach.
+    # Repair and fill keep every cell but the flops, which the clock tree must be free to
+    # reach. The cells are locked until the chains are stitched and placed again.
     foreach inst $cells {
       $inst setLocation [dbu $x] [dbu $y]
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus LOCKED
       if {![is_flop [[$inst getMaster] getName]]} {
         $inst setDoNotTouch 1
       }
@@ -237,4 +251,40 @@ proc insert_spares {} {
   }
   close $report
   puts "spares: $cluster clusters, $count cells"
+}
+
+# The revision's netlist holds the base's clusters. Each goes to where the revision placed the
+# register that it stood at in the base, its anchor, joins the anchor's fence if that is an
+# exclusive one, as in the base, and legal placement takes it from there.
+proc place_spares_at_anchors {report} {
+  set block [ord::get_db_block]
+  set file [open $report]
+  gets $file
+  set moved 0
+  while {[gets $file line] >= 0} {
+    lassign [split $line " "] cluster unit clocks x y anchor
+    set anchor_inst [$block findInst $anchor]
+    if {$anchor_inst eq "NULL"} {
+      error "anchor $anchor of $cluster is not in the netlist"
+    }
+    set box [$anchor_inst getBBox]
+    set group [$anchor_inst getGroup]
+    if {$group ne "NULL" && [[$group getRegion] getRegionType] ne "EXCLUSIVE"} {
+      set group NULL
+    }
+    set cells [find_insts ${cluster}_*]
+    if {![llength $cells]} {
+      error "$cluster has no cells in the netlist"
+    }
+    foreach inst $cells {
+      $inst setLocation [$box xMin] [$box yMin]
+      $inst setPlacementStatus PLACED
+      if {$group ne "NULL"} {
+        $group addInst $inst
+      }
+    }
+    incr moved
+  }
+  close $file
+  puts "spares: $moved clusters placed at their anchors"
 }
