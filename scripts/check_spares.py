@@ -191,6 +191,10 @@ def main():
                 fault(f"{name}: master {master}, not {wanted}")
             cluster["ties"].append(name)
         else:
+            # The spare flops sit in the scan chains, so repair may size them: a flop counts
+            # as its kind in any drive strength.
+            if master not in kinds and master.startswith(("sg13g2_df", "sg13g2_sdf")):
+                master = next((kind for kind in kinds if kind.rsplit("_", 1)[0] == master.rsplit("_", 1)[0]), master)
             if master not in kinds:
                 fault(f"{name}: master {master} is not a spare kind")
             cluster["cells"].append(name)
@@ -279,9 +283,17 @@ def main():
                 if pin == "CLK":
                     driver = clock_driver(design, macros, net)
                     if driver is None:
-                        fault(f"{name} CLK is on {net}, which reaches no clock port")
+                        fault(f"{name} CLK is on {net}, which reaches no clock port through buffers and inverters alone")
                     else:
                         clock_drivers[driver] = clock_drivers.get(driver, 0) + 1
+                    continue
+                # A spare flop sits in a scan chain: its scan data comes from the chain and its
+                # scan enable from the scan_en tree.
+                if pin == "SCD":
+                    continue
+                if pin == "SCE":
+                    if not reaches_port(design, macros, net, "scan_en"):
+                        fault(f"{name} SCE is on {net}, which scan_en does not reach through buffers")
                     continue
                 tie, tie_pin = (f"{key}_tie_high", "L_HI") if pin == "RESET_B" else (None, "L_LO")
                 ties = [inst for inst, member_pin in members
@@ -291,11 +303,24 @@ def main():
                 elif not ties:
                     fault(f"{name} {pin} is on {net}, which no tie-low cell of {key} drives")
 
-        # outputs left open
+        # Outputs are left open, but for a flop's Q, which may drive only the next scan data pin
+        # of its chain, or the scan_out port through buffers.
         for name in sorted(cluster["cells"]):
             macro = macros.get(components[name]["master"])
             for pin in sorted(macro["outputs"] if macro else ()):
                 net = design.net_of.get((name, pin))
+                if pin == "Q" and net:
+                    others = [(inst, member_pin) for inst, member_pin in design.members[net] if (inst, member_pin) != (name, pin)]
+                    wrong = [f"{inst}/{member_pin}" for inst, member_pin in others
+                             if not drives_scan_out(design, macros, inst, member_pin)]
+                    if wrong:
+                        fault(f"{name} {pin} is on {net} with {len(wrong)} other pins that are no scan data input ({wrong[0]})")
+                    if not others:
+                        fault(f"{name} {pin} is on {net}, which continues no scan chain")
+                    continue
+                if pin == "Q":
+                    fault(f"{name} {pin} is on no net, so the flop ends no chain")
+                    continue
                 if net and len(design.members[net]) > 1:
                     others = [f"{inst}/{member_pin}" for inst, member_pin in design.members[net]
                               if (inst, member_pin) != (name, pin)]
@@ -337,8 +362,53 @@ def main():
     return 0
 
 
+def driver_of(design, macros, net):
+    for inst, pin in design.members.get(net, []):
+        if inst == "PIN" and design.port_directions.get(pin) == "INPUT":
+            return inst, pin
+        if pin in macros.get(design.components.get(inst, {}).get("master"), {}).get("outputs", ()):
+            return inst, pin
+    return None
+
+
+def reaches_port(design, macros, net, port):
+    """Whether an input port drives the net through buffers alone."""
+    for _ in range(64):
+        driver = driver_of(design, macros, net)
+        if driver is None:
+            return False
+        if driver[0] == "PIN":
+            return driver[1] == port
+        master = design.components[driver[0]]["master"]
+        if not master.startswith("sg13g2_buf_"):
+            return False
+        net = design.net_of.get((driver[0], "A"))
+    return False
+
+
+def drives_scan_out(design, macros, inst, pin):
+    """Whether a pin leads through buffers and delay cells alone to scan data: the scan data
+    pin of the next flop of the chain, or the scan_out port."""
+    for _ in range(64):
+        if inst == "PIN":
+            return pin.startswith("scan_out")
+        master = design.components.get(inst, {}).get("master", "")
+        if pin == "SCD" and master.startswith("sg13g2_sdf"):
+            return True
+        if not master.startswith(("sg13g2_buf_", "sg13g2_dlygate")) or pin != "A":
+            return False
+        output = "X"
+        net = design.net_of.get((inst, output))
+        loads = [member for member in design.members.get(net, []) if member != (inst, output)]
+        if len(loads) != 1:
+            return False
+        inst, pin = loads[0]
+    return False
+
+
 def clock_driver(design, macros, net):
-    """What drives a clock net, and the port that it comes from through buffers and clock gates."""
+    """What drives a clock net, and the port that it comes from through buffers and inverters
+    alone: a spare flop hangs on the ungated tree."""
     first = None
     for _ in range(64):
         driver = None
@@ -354,9 +424,7 @@ def clock_driver(design, macros, net):
         master = design.components[driver[0]]["master"]
         first = first or master
         inputs = macros[master]["inputs"]
-        if "CLK" in inputs:
-            net = design.net_of.get((driver[0], "CLK"))
-        elif inputs == {"A"}:
+        if inputs == {"A"} and master.startswith(("sg13g2_buf_", "sg13g2_inv_")):
             net = design.net_of.get((driver[0], "A"))
         else:
             return None
