@@ -423,8 +423,11 @@ findings from that review follow the two cases.
      - medium
      - Within the 11 cycles, and a command that takes the cycle counts as
        competition. The interface states it.
-     - Not covered by a test: the ``latency`` run measures records that
-       meet no command.
+     - Since release 1.2, the R26 case of the ``latency`` run: a READ and
+       one record of its stream on one port, the record's last beat swept
+       over 23 cycles around the command. Only the record in the entry cycle
+       gets its verdict after 9 cycles, the others after 8, none after more
+       than 11. It fails on the 1.0 entry rule.
    * - R27
      - The READ_CLEAR example (signature in the last beat, bytes equal to
        the counted frames) fails when a frame is errored: it is counted and
@@ -488,3 +491,105 @@ findings from that review follow the two cases.
        reset does not touch, and runs once TRACKING is set; the interface
        says so.
      - ``core_reset``.
+
+Spare cell pool
+---------------
+
+Release 1.2 adds a pool of spare cells for metal-only fixes (*HOPAK-SQT
+specification*, section Late changes). A reviewer with no part in it, given
+the requirements and that section alone, worked three late changes through
+it: a one-gate fix in the classify stage, a new status bit in the host
+interface, and a change of the size of release 1.1's in the arbiters. Delays
+were measured on small netlists of kit cells at slow. The section was fixed
+as the table says, before the pool was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R36
+     - A status bit set by a one-cycle core event and held in the
+       ``axi_clk`` spare flop beside the host interface misses every event
+       launched on an even ``clk`` edge. Held in a ``clk`` flop and cleared
+       by the ``axi_clk`` read decode, it is cleared at the first ``clk``
+       edge of the read, before the read data register takes it.
+     - high
+     - Clusters among registers of both clocks get a flop on each. The
+       section gives the recipe: a ``clk`` flop, its clear taken at the
+       ``clk`` edge that coincides with the read's ``axi_clk`` edge through a
+       phase flop, two flops and four or five gates.
+     - ``make check-spares`` (every cluster complete, flops on an ungated
+       tree); the recipe is on paper and has no test.
+   * - R37
+     - A spare flop hung on the tree of the registers around it sits behind
+       their clock gate, so it is clocked only when they are enabled, and
+       moving it later is a clock tree change.
+     - medium
+     - Each spare flop is joined to its clock port before the tree is
+       built, so it hangs on the ungated tree. The section says so.
+     - ``make check-spares``, which fails on a spare flop whose clock
+       passes anything but buffers.
+   * - R38
+     - The spare flop's ``RESET_B`` stays on its tie-high, so a new bit
+       comes up unknown, and the first access after a reset reads X.
+     - medium
+     - The recipe moves ``RESET_B`` to the reset tree net of a neighbouring
+       register of the same clock, and the interface gives the bit's reset.
+     - \-
+   * - R39
+     - A spare flop off the chains breaks full scan, and one joined later
+       between flops of the other clock needs a lockup latch that the pool
+       does not have. The cut also differs between the outlines.
+     - medium
+     - The pool goes in before the chains are stitched, so every spare flop
+       is in the chain that passes it, on its own clock, in both outlines. A
+       fix rewires ``D`` alone, and scan patterns and the shift simulation
+       are run again.
+     - ``make check-spares`` (a spare flop's ``Q`` drives only scan data),
+       and the scan shift flush of both routed outlines.
+   * - R40
+     - A fix that ANDs in a register 1 mm away adds a third run that the
+       reach does not bound: 1.24 ns through an XOR2.
+     - low
+     - An input from beyond the reach comes through the buffer of the
+       cluster nearest its source, and counts against the slack.
+     - \-
+   * - R41
+     - At twice the reach an unbuffered XOR2 or OAI21 costs 1.34 and
+       1.43 ns, over the 1.3 ns of slack.
+     - low
+     - Only AND2, OR2 or MUX2 at twice the reach, or that cluster's buffer on
+       the return leg.
+     - \-
+   * - R42
+     - The slopes were given as 7.6 to 9.4 ns/pF; they are 4.5 (AND2, OR2,
+       MUX2) to 10.8 (OAI21), and four gates in series cost 0.95 ns, not
+       the 0.9 ns given for one.
+     - low
+     - Corrected, and the reach is sized for four gates in series.
+     - \-
+   * - R43
+     - A cluster is 223 um2 by the kit's cell sizes, not 243, and the
+       revision's total did not follow from its count.
+     - low
+     - Corrected, with the totals taken from the routed layouts.
+     - ``make check-spares`` prints the totals.
+   * - R44
+     - "Two NAND2 and an inverter make any other two-input gate" is false
+       for NOR, XOR and XNOR.
+     - low
+     - Restated: the cluster's own NOR2, XOR2 and MUX2 cover those.
+     - \-
+   * - R45
+     - The reasons why the 1.1 change does not fit were wrong (41 clusters,
+       a tripled NOR3, 3,000 cells): every kind is there in number, about
+       ten clusters would do, and the limit is that only one to three lie
+       within reach.
+     - low
+     - Replaced by the count of clusters within reach.
+     - \-

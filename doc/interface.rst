@@ -218,7 +218,7 @@ read-only register. Reads of an unmapped address return 0.
 =======  ==================  ====  ============================================================
 Offset   Register            Type  Content
 =======  ==================  ====  ============================================================
-0x000    ID                  RO    0x5351_0000 plus ``WINDOW_BITS``
+0x000    ID                  RO    bits 31:16 0x5351, bits 15:8 REVISION, bits 7:0 ``WINDOW_BITS``
 0x004    STATUS              RO    bit 0 TRACKING, bit 1 BUSY
 0x008    COMMAND             RW    bits 1:0 kind, bits 25:16 stream; a write starts a command
 0x010    RESULT_EXPECTED     RO    expected sequence E
@@ -238,6 +238,15 @@ Offset   Register            Type  Content
 0x048    ERRORED_FRAMES n    RO    at 0x048 + 16n, errored frames with a signature on port n
 0x080    UNKNOWN_STREAMS     RO    records with a stream ID of 1,024 or more
 =======  ==================  ====  ============================================================
+
+REVISION tells the releases apart. It reads 0 on releases 1.0 and 1.1 and 2
+on release 1.2, so ID reads 0x5351_0040 on the first two and 0x5351_0240 on
+1.2 with ``WINDOW_BITS`` = 64. A later release, a metal-only change
+included, raises it. Software should apply the command timing below only
+where REVISION is 2 or more. A part that reads 0 may be release 1.0, whose
+stream commands can wait without bound under line-rate traffic, so there
+software should read counters only while traffic pauses, or give each
+command a time-out of its own.
 
 TRACKING is 1 once the core is out of reset and its initialization sweep has
 ended. BUSY is 1 from an accepted COMMAND write until that command has

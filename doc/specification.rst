@@ -464,7 +464,7 @@ balanced with the registers. They are clocked early by a set offset, because
 the SRAM read path is the longest register path of the block and an early
 macro clock lengthens it at the expense of paths that have time to spare.
 Each macro gets a chain of buffers from a net of the ungated ``clk`` tree,
-one buffer every 350 um at most and the last beside its clock pins. The clock
+one buffer every 500 um at most and the last beside its clock pins. The clock
 tree stage picks the tap for each macro by trying the tree nets whose arrival
 plus the chain's delay comes nearest the target, and it stops with an error
 if any macro clock pin lies more than 0.10 ns from the target. The finish
@@ -511,8 +511,10 @@ Scan
 
 Scan replaces all flops once the floorplan exists. Eight chains are stitched
 by location after a first global placement, from ``scan_in[7:0]`` to
-``scan_out[7:0]``, and hold 842 to 848 flops each (*Second review*). The
-383 ``axi_clk`` flops form the tail of chain 2 behind one lockup latch, and no
+``scan_out[7:0]``, and hold 842 to 848 flops each (*Second review*). Since
+release 1.2 the spare flops of the pool (section Late changes) are stitched
+with the rest, and the chains hold 866 to 871 flops (*Release 1.2*). The
+``axi_clk`` flops form the tail of chain 2 behind one lockup latch, and no
 chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
 the RTL, and the layout connects the chains.
 
@@ -528,6 +530,176 @@ the depth from the select to a flop is up to 5 (*Closure hardening*). Before
 the reset trees were built, the reset nets grew to 28 buffers in series in the
 base and 23 in the revision, and in shift mode ``axi_rst_n`` reached its
 flops of the revision 7.85 ns after the pin (*Closure hardening*).
+
+Late changes
+------------
+
+A fault found after the masks are made is cheapest to fix in the metal
+layers alone. Release 1.2 carries a pool of spare cells for that: small
+clusters of unconnected gates and one scan flop, spread over every unit, so
+that a late fix can be wired from cells that are already on the wafer. The
+ECO stage (``flow/eco.tcl``) takes a spare of a kind near a register, joins
+it, and with ``ECO_METAL_ONLY=1`` stops if any cell is added, moved or
+resized.
+
+The changes that this block is likely to need late are small:
+
+* a term in a classify rule, a counter's enable or an arbiter's select, which
+  is one to four gates of AND, OR, NAND, NOR, AOI or OAI and an inverter,
+  beside the classify pipeline, the counter stage, an arbiter or the command
+  engine;
+* a wrong bit in a compare, an increment or a pointer, which is an XOR or a
+  MUX2 in a search unit, a FIFO or the byte pipeline;
+* a new status or control bit in the host interface, which is a flop and four
+  or five gates (below);
+* a register bit that must be held, which is a scan flop;
+* a long wire that such a fix adds, which is a buffer.
+
+The one late change measured so far, the command entry of release 1.1, took
+285 new cells and a full mask set. By kind it used 78 AND2, 49 MUX2, 49 XOR2,
+40 NOR3, 36 OR2, 16 inverters, 11 NAND2 and six others. By place, 184 went
+into the eight FIFOs of the four search units (23 each), 56 to the merge
+arbiter's op register (41 AND2 and 12 MUX2 among them), 32 to the byte
+arbiter's and 13 to the command engine.
+
+Cluster
+~~~~~~~
+
+====================  ======  ===========================================
+Cell                  Count   For
+====================  ======  ===========================================
+``sg13g2_inv_1``      2       inversions, and a polarity fix
+``sg13g2_nand2_1``    2       terms
+``sg13g2_nor2_1``     2       terms
+``sg13g2_and2_1``     1       an enable
+``sg13g2_or2_1``      1       a set or a clear
+``sg13g2_xor2_1``     1       a compare or an increment bit
+``sg13g2_mux2_1``     1       a select, or a bit into a read multiplexer
+``sg13g2_a21oi_1``    1       an AND-OR term
+``sg13g2_o21ai_1``    1       an OR-AND term
+``sg13g2_buf_4``      1       a long wire
+``sg13g2_sdfrbpq_1``  1 or 2  a register bit, one on each clock around it
+``sg13g2_tielo``      4       the inputs, eight at most on each
+``sg13g2_tiehi``      1       the flops' resets
+====================  ======  ===========================================
+
+A cluster has 14 spare cells and five tie cells in 223 um2, and one more
+flop (53 um2) where registers of both clocks stand within its reach. Every
+spare input is on a tie net and every gate output is left open. The flops
+are part of the scan chains: the pool goes in before the chains are stitched,
+so each spare flop takes its place in the chain that passes it, with
+``SCE`` on ``scan_en``, ``D`` tied low and ``RESET_B`` tied high. Its clock
+pin hangs on the ungated tree of its clock, since it is joined to the clock
+pin before the tree is built. A fix therefore rewires only ``D``, and
+``RESET_B`` where the new bit needs a reset, which it takes from the reset
+tree net of a neighbouring register of the same clock. The chains keep their
+length, but the scan patterns and the shift simulation are run again after
+any fix. The spare gates, the tie cells and the tie nets are kept from
+repair, which would remove or buffer them. The flops are left free, because
+the clock tree builder stops on a kept sink.
+
+Reach and placement
+~~~~~~~~~~~~~~~~~~~
+
+A fix puts spare gates into a path and adds two legs of wire, from the
+path's driver to the cluster and back. At slow, the spare gates slow by 4.5
+ns/pF (AND2, OR2, MUX2) to 10.8 ns/pF (OAI21), the old driver by about as
+much, and the kit's wires carry about 0.14 fF/um. A leg of 200 um therefore
+adds 0.1 to 0.3 ns at each end. With the gates' own delay, one spare gate at
+200 um costs 0.4 ns (AND2) to 0.8 ns (OAI21), and four gates in series in one
+cluster cost 0.95 ns. The 1.2 layouts leave at least 1.3 ns of setup slack at
+slow on every path (*Release 1.2* in ``runs/``), so the pool is held to a
+reach of 200 um: every register of every unit lies within 200 um (Manhattan,
+from cell centre to cell centre) of every cell of some complete cluster.
+
+Two runs are not bounded by the reach. A fix that takes an input from a
+register farther than the reach brings it through the buffer of the cluster
+nearest that register, and its delay counts against the same slack. A gate
+taken from a second cluster, at up to twice the reach, must be an AND2, OR2
+or MUX2, whose outputs are buffered, or drive its return leg through that
+cluster's buffer. Unbuffered, an XOR2 or OAI21 over three runs of 400 um
+costs 1.34 and 1.43 ns, more than the slack.
+
+The pool is placed after global placement, by the registers that it gave
+each unit, found by name: the four search units (``g_port[n]``, port input,
+search, record and frame-end FIFOs), the merge arbiter and classify pipeline,
+the byte arbiter and byte pipeline, the host interface with the command
+engine, statistics and resets, and the two pass-through stages. The core is
+divided into squares of 150 um, and each square that holds registers gets a
+cluster at the register nearest its centre. A register left farther than
+150 um from every cluster gets one of its own. Legal placement then spreads a
+cluster over about 20 um, which the last 50 um of reach allows for. Squares
+without registers get nothing, so the empty lower right of the core, where
+no fix would reach, holds no spares. A cluster that falls in a pass-through
+fence joins the fence. A project check (``make check-spares``) reads the
+routed layout and fails if a register lies beyond the reach of a complete
+cluster, or a spare input is not tied, or a spare output is connected.
+
+The pool as placed in release 1.2 (``make check-spares`` on each routed
+outline). "Clusters" counts the complete clusters within reach of any
+register of the unit, "fewest" the fewest within reach of one register, and
+"farthest" the largest distance from a register to its nearest complete
+cluster.
+
+===========================  =========  ===============  ===============  ===============
+Unit                         Registers  Clusters (base)  Fewest (both)    Farthest (um)
+                                        / (rev)                           base / rev
+===========================  =========  ===============  ===============  ===============
+search unit 0                611        30 / 31          1                155 / 164
+search unit 1                611        23 / 21          1                151 / 160
+search unit 2                611        21 / 20          1                154 / 155
+search unit 3                611        24 / 24          2 / 1            155 / 143
+merge arbiter and classify   2,052      79 / 80          2 / 1            156 / 153
+byte arbiter and pipeline    610        28 / 29          2 / 1            136 / 167
+host interface and command   1,160      62 / 66          1                153 / 158
+pass-through, west stage     256        4 / 4            1                121 / 124
+pass-through, east stage     256        6 / 6            2                103 / 111
+===========================  =========  ===============  ===============  ===============
+
+The base holds 126 clusters and the revision 129: 1,764 and 1,806 spare cells
+and 630 and 645 tie cells, 28,120 and 28,680 um2, which is 0.4% of the core
+and lies inside the utilization of each outline (50% and 54%).
+
+What the pool absorbs
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register has at least one complete cluster within reach, so any
+single spot can take a fix of two inverters, two NAND2, two NOR2, one each of
+AND2, OR2, XOR2, MUX2, AOI21, OAI21 and buffer, and a flop. Across a unit
+the pool holds the clusters of the table, from four in the west pass-through
+stage to about 80 around the classify pipeline. The kinds cover the fixes
+listed above with the cluster's own NOR2, XOR2 and MUX2, and a MUX2 with an
+inverter also makes an XOR. A NAND2 and a NOR2 do not make each other
+without more gates.
+
+A new status bit set by a core event and read over AXI4-Lite shows the
+limits. Its flop must be on ``clk``, because an ``axi_clk`` flop samples a
+one-cycle core event on only every other ``clk`` edge. The read decode is an
+``axi_clk`` register, high for two ``clk`` cycles, so a clear from it must
+act at one ``clk`` edge only, the one that coincides with the read's
+``axi_clk`` edge, or the bit is cleared before the read data register takes
+it. That needs a ``clk`` flop that toggles each cycle as a phase, an AND for
+the clear, a MUX2 or an OR2 with an AND2 for set, clear and hold, and an
+AND2 and an OR2 into the read data: two flops and four or five gates. Beside
+the host interface the clusters hold both a ``clk`` and an ``axi_clk`` flop,
+so the second ``clk`` flop comes from the next cluster, within twice the
+reach. The new bit's reset and its place in the register map go into the
+interface.
+
+The 1.1 change would not have fitted. Over the whole pool every kind it used
+is there in number (126 AND2 against 78, 126 MUX2 against 49, 126 XOR2
+against 49), so the limit is where the clusters stand. A cluster can give
+about six AND functions (its AND2, two NAND2 with the inverters, the MUX2
+with an input tied, and an AOI21 or OAI21 with a NOR2 as inverter) and one
+or two MUX2 functions, so the 41 AND2 and 12 MUX2 at the merge arbiter's op
+register need about ten clusters. Within 200 um of one of its registers there
+are one to three (the channel is about 200 um tall), and about six within
+twice the reach, at delays over the slack. A FIFO's 23 cells do not fit
+where a single cluster of 14 lies within reach, as it does for some
+registers of every search unit. The pool is not sized for a change of that
+kind: it rebuilt the load of two op registers and the pointers of eight
+FIFOs, which is a change of a datapath rather than a fix. A change of that
+size is made with new cells and base layers, as release 1.1 was.
 
 Budgets
 -------
@@ -669,10 +841,17 @@ from the new netlist. From now on an RTL change needs a reason from a report,
 a review finding or a failing test, and is made as an ECO patch so the frozen
 design still rebuilds.
 
-Release 1.1 lifts the freeze for one change, with R21 of *HOPAK-SQT design
+Release 1.1 lifted the freeze for one change, with R21 of *HOPAK-SQT design
 review* as its reason: under four ports just under line rate a host command
-never entered the pipelines. The fix is the patch ``eco/command_entry.patch``,
-frozen at commit e24f124. ``rtl/`` keeps the RTL of release 1.0, make applies
-the patch to a copy in ``build/eco``, and the layouts of release 1.1 are the
-1.0 layouts with the change made as an ECO on their routed databases
-(``flow/eco.tcl``). The bench patch ``eco/bench.patch`` goes with it.
+never entered the pipelines. The fix was an RTL patch, frozen at commit
+e24f124 and applied by make to a copy, and the layouts of release 1.1 are the
+1.0 layouts with the change made as an ECO on their routed databases. That
+release rebuilds from its own commit, dde91fa.
+
+Release 1.2 folds the patch into ``rtl/`` (commit ecc9476, no change of
+logic) and lifts the freeze once more, for the ID revision field (commit
+816d1ef, which is the freeze of release 1.2). The reason is a review of
+release 1.1: software cannot tell a part of release 1.0, whose commands can
+wait without bound, from one of release 1.1, since both read ID 0x5351_0040
+(*HOPAK-SQT interface*, section AXI4-Lite registers). No other logic changed.
+Both outlines are laid out again from synthesis of the frozen RTL.

@@ -198,10 +198,10 @@ macro clock chains (50 and 45 buffers, about 1,100 um2) came in, and hold
 repair put in 157 (``base``) and 365 (``rev``) more cells than before on
 register paths, while the clock tree shrank by 3,670 and 1,590 um2. Wire
 length rose by 0.8 and 1.0% (29 and 40 mm) and power in ``base`` by 0.30 mW,
-which we did not break down by net. The IR drop on VDD rose to 0.410% in
+which was not broken down by net. The IR drop on VDD rose to 0.410% in
 ``rev``, with its worst point at a clock buffer near the north-east corner of
-the core (``clkbuf_11_9__f_clk`` at 3744, 1410 um). We did not trace why the
-worst point moved there; the drop stays far under the 3% limit.
+the core (``clkbuf_11_9__f_clk`` at 3744, 1410 um). Why the worst point moved
+there was not traced; the drop stays far under the 3% limit.
 
 The review's fixes (R15 to R20) changed the scripts and documents but not the
 layouts: ``make gds`` gave the same final DEF of each outline, byte for byte,

@@ -117,8 +117,10 @@ The 1.0 figures are those of the release 1.0 runs (``runs/signoff.csv``), the
 1.1 figures those of the ECO runs recorded there. Two figures got worse.
 Shift setup lost 9 ps in ``base`` and 38 ps in ``rev``. The worst shift
 paths (``axi_rst_n`` to ``u_host.command_request`` in ``base``, ``rst_n`` to
-a statistics clock gate in ``rev``) hold no new cell; they run through the
-areas where nets were routed again, and we did not trace the loss further. Cell area
+a statistics clock gate in ``rev``) hold no new cell and run through areas
+where nets were routed again. The paths were read in the sign-off reports,
+before and after; which rerouted neighbours added the 9 and 38 ps, by
+coupling or by a longer detour, was not traced. Cell area
 and wire grew by the 337 and 334 added cells and their nets, 0.5% each. The
 power estimate fell by 12%, but not because of the change: the 1.1 bench's
 workload run lasts 78.5 us instead of 69.2 us (its READ under load now

@@ -219,7 +219,7 @@ After the change every arc is within 21 ps of sign-off's, except
   arcs up to 19 ps larger and clock-to-output arcs mostly longer, by up to
   21 ps. The ``s_axi_rdata[0]`` arc is about 4.3 ns long at slow, twice the
   others, so the same share gives more. ``s_axi_wdata[0]`` on base goes the
-  other way (setup 21 ps larger at slow), which we have not traced.
+  other way (setup 21 ps larger at slow), which has not been traced.
 - The models' setup and hold arcs hold the constraints' 5% derates, and their
   clock-to-output arcs do not. A model written from constraints without
   ``set_timing_derate`` moved the ``mac3_tvalid`` setup arc from -0.180 to
