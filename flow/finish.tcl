@@ -8,6 +8,65 @@ load_stage 9_route
 # Extraction drops the router's patches from the database, so it is written first.
 save_stage final
 
+# nets open in the DEF as sign-off reads it
+# Sign-off reads the DEF with OpenROAD and extracts it there. On one base layout the wiring
+# of one spare tie net, joined in this database, came out open in that extraction, and the
+# net routed afresh came out joined. So the written DEF is extracted in OpenROAD, and every
+# net that it leaves open is routed again, up to three times.
+proc def_opens {} {
+  set spef $::layout_dir/final_opens.spef
+  set ::env(OPENS_DEF) $::layout_dir/final.def
+  set ::env(OPENS_SPEF) $spef
+  if {[catch {exec openroad -exit -no_init $::env(FLOW_DIR)/def_opens.tcl > $::layout_dir/final_opens.log 2>@1}]} {
+    error "the DEF extraction in OpenROAD failed, see $::layout_dir/final_opens.log"
+  }
+  set listed $::layout_dir/final_opens.txt
+  set status [catch {exec python3 $::env(FLOW_DIR)/spef_opens.py $spef > $listed 2> $listed.summary}]
+  set file [open $listed]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  set file [open $listed.summary]
+  set summary [string trim [read $file]]
+  close $file
+  if {$names eq {{}}} {
+    set names {}
+  }
+  if {![regexp {^(\d+) of \d+ nets} $summary match count] || $count != [llength $names] || $status != ($count > 0)} {
+    error "spef_opens.py gave no count to match: $summary"
+  }
+  puts $summary
+  return $names
+}
+
+set block [ord::get_db_block]
+set opens [def_opens]
+for {set round 1} {[llength $opens] && $round <= 3} {incr round} {
+  puts "round $round: routing again [join $opens {, }]"
+  set_thread_count $::env(ROUTE_THREADS)
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -start_incremental
+  foreach name $opens {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$name is not a net of the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 \
+    -output_drc $layout_dir/final_drc.rpt -verbose 1
+  check_antennas -report_file $layout_dir/final_antenna.rpt
+  save_stage final
+  set opens [def_opens]
+}
+if {[llength $opens]} {
+  error "[llength $opens] nets still open in the DEF after three rounds: [join $opens {, }]"
+}
+
 # The extractor writes its result to SPEF, and the timer reads it back from there.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::extraction_rules

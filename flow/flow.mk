@@ -115,7 +115,7 @@ $(eval $(call layout_stage,7_global_route,global_route,$(LAYOUT_DIR)/6_place.odb
 $(eval $(call layout_stage,8_clock_tree,clock_tree,$(LAYOUT_DIR)/6_place.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 $(eval $(call layout_stage,9_route,route,$(LAYOUT_DIR)/8_clock_tree.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 endif
-$(eval $(call layout_stage,final,finish,$(LAYOUT_DIR)/9_route.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
+$(eval $(call layout_stage,final,finish,$(LAYOUT_DIR)/9_route.odb $(CELL_LIB_FAST) $(SRAM_LIB_FAST) flow/def_opens.tcl flow/spef_opens.py))
 
 # GDS from the routed DEF, with the kit's own layouts of the cells and the SRAM
 PYTHON_EXE ?= python3
