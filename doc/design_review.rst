@@ -561,7 +561,8 @@ as the table says, before the pool was laid out.
      - \-
    * - R41
      - At twice the reach an unbuffered XOR2 or OAI21 costs 1.34 and
-       1.43 ns, over the 1.3 ns of slack.
+       1.43 ns, over the 1.3 ns of slack that the section gave (1.1 ns on
+       the routed layouts).
      - low
      - Only AND2, OR2 or MUX2 at twice the reach, or that cluster's buffer on
        the return leg.

@@ -607,7 +607,7 @@ ns/pF (AND2, OR2, MUX2) to 10.8 ns/pF (OAI21), the old driver by about as
 much, and the kit's wires carry about 0.14 fF/um. A leg of 200 um therefore
 adds 0.1 to 0.3 ns at each end. With the gates' own delay, one spare gate at
 200 um costs 0.4 ns (AND2) to 0.8 ns (OAI21), and four gates in series in one
-cluster cost 0.95 ns. The 1.2 layouts leave at least 1.3 ns of setup slack at
+cluster cost 0.95 ns. The 1.2 layouts leave at least 1.1 ns of setup slack at
 slow on every path (*Release 1.2* in ``runs/``), so the pool is held to a
 reach of 200 um: every register of every unit lies within 200 um (Manhattan,
 from cell centre to cell centre) of every cell of some complete cluster.
@@ -641,24 +641,25 @@ register of the unit, "fewest" the fewest within reach of one register, and
 "farthest" the largest distance from a register to its nearest complete
 cluster.
 
-===========================  =========  ===============  ===============  ===============
-Unit                         Registers  Clusters (base)  Fewest (both)    Farthest (um)
-                                        / (rev)                           base / rev
-===========================  =========  ===============  ===============  ===============
-search unit 0                611        30 / 31          1                155 / 164
-search unit 1                611        23 / 21          1                151 / 160
-search unit 2                611        21 / 20          1                154 / 155
-search unit 3                611        24 / 24          2 / 1            155 / 143
-merge arbiter and classify   2,052      79 / 80          2 / 1            156 / 153
-byte arbiter and pipeline    610        28 / 29          2 / 1            136 / 167
-host interface and command   1,160      62 / 66          1                153 / 158
-pass-through, west stage     256        4 / 4            1                121 / 124
-pass-through, east stage     256        6 / 6            2                103 / 111
-===========================  =========  ===============  ===============  ===============
+==========================  =========  ==========  ==========  =============
+Unit                        Registers  Clusters    Fewest      Farthest (um)
+                                       base / rev  base / rev  base / rev
+==========================  =========  ==========  ==========  =============
+search unit 0               611        40 / 37     2 / 2       135 / 142
+search unit 1               611        26 / 28     2 / 2       134 / 161
+search unit 2               611        26 / 27     2 / 1       136 / 139
+search unit 3               611        31 / 30     1 / 2       131 / 137
+merge arbiter and classify  2,052      94 / 93     1 / 1       140 / 191
+byte arbiter and pipeline   610        28 / 29     1 / 1       140 / 152
+host interface and command  1,160      72 / 77     1 / 1       170 / 154
+pass-through, west stage    256        6 / 5       1 / 1       129 / 106
+pass-through, east stage    256        11 / 9      3 / 3       91 / 94
+==========================  =========  ==========  ==========  =============
 
-The base holds 126 clusters and the revision 129: 1,764 and 1,806 spare cells
-and 630 and 645 tie cells, 28,120 and 28,680 um2, which is 0.4% of the core
-and lies inside the utilization of each outline (50% and 54%).
+Both outlines hold the same 148 clusters, since the revision is built from
+the base's scan netlist: 2,109 spare cells (37 clusters have a flop on each
+clock) and 740 tie cells, 35,380 um2, which is 0.5% of the base's core and
+lies inside the utilization of each outline (51% and 54%).
 
 What the pool absorbs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -666,8 +667,8 @@ What the pool absorbs
 Every register has at least one complete cluster within reach, so any
 single spot can take a fix of two inverters, two NAND2, two NOR2, one each of
 AND2, OR2, XOR2, MUX2, AOI21, OAI21 and buffer, and a flop. Across a unit
-the pool holds the clusters of the table, from four in the west pass-through
-stage to about 80 around the classify pipeline. The kinds cover the fixes
+the pool holds the clusters of the table, from five in the west pass-through
+stage to over 90 around the classify pipeline. The kinds cover the fixes
 listed above with the cluster's own NOR2, XOR2 and MUX2, and a MUX2 with an
 inverter also makes an XOR. A NAND2 and a NOR2 do not make each other
 without more gates.
@@ -687,7 +688,7 @@ reach. The new bit's reset and its place in the register map go into the
 interface.
 
 The 1.1 change would not have fitted. Over the whole pool every kind it used
-is there in number (126 AND2 against 78, 126 MUX2 against 49, 126 XOR2
+is there in number (148 AND2 against 78, 148 MUX2 against 49, 148 XOR2
 against 49), so the limit is where the clusters stand. A cluster can give
 about six AND functions (its AND2, two NAND2 with the inverters, the MUX2
 with an input tied, and an AOI21 or OAI21 with a NOR2 as inverter) and one
@@ -787,10 +788,13 @@ The self-checking testbench and its reference model are written from
 *HOPAK-SQT interface* alone, independently of the RTL. The bench has twelve
 runs: ``workload``, ``latency``, ``signature``, ``classify``, ``forwarding``,
 ``commands``, ``core_reset``, ``axi_reset``, ``errored``, ``overflow``,
-``registers`` and ``mixed``. Together they take about 6.5 s in Verilator. The
+``registers`` and ``mixed``. Together they take about 7 s in Verilator. The
 workload run prints ``FIGURE records_per_cycle`` over a saturated window, and
 the latency run, which has no contention, prints
-``FIGURE verdict_latency_cycles``. Coverage and mutants come from the function
+``FIGURE verdict_latency_cycles``. Every run prints
+``FIGURE line_rate_command_wait_cycles``, the longest wait of a stream command
+for its entry cycle while the traffic around the command kept to line rate,
+which sign-off holds to the bound of 41. Coverage and mutants come from the function
 sign-off that CI runs, and the scan shift flush is one of the project's own
 checks in CI.
 
@@ -798,8 +802,8 @@ checks in CI.
 Check                               Result
 ==================================  =====================================
 bench, twelve runs                  all pass
-line coverage                       100% (508 of 508)
-branch coverage                     99.5% (181 of 182)
+line coverage                       100% (509 of 509)
+branch coverage                     99.5% (183 of 184)
 mutants caught, all                 26 of 30
 mutants caught, control             18 of 20
 scan shift flush                    passes on all eight chains

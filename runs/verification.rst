@@ -40,6 +40,39 @@ fail (``make eco-bench-1.0``, in CI). The ECO sign-off runs (*Command entry
 ECO*) gave 100% of 508 lines, 99.5% of 182 branches, and 26 of 30 and 18 of
 20 mutants, with the same six survivors as 1.0.
 
+Release 1.2 folds that bench into ``tb/`` and adds three things. Every run
+checks ID once after the AXI reset, with its REVISION field (2) read and
+compared on its own. The ``latency`` run gains the R26 case after its latency
+figure: a READ of stream 310 and one record of that stream on one port, with
+the record's last beat at each of 23 offsets from 3 cycles before to 19 after
+the edge that takes the write. The READ's IN_ORDER count tells which records
+went before the command, so the entry cycle is found at the ports, and only
+the record in it may take 9 cycles (the others 8, none over 11)::
+
+    R26: record in a command's entry cycle: verdict after 9 cycles (at most 11), 8 one cycle before and 8 one cycle after
+    R26: entry cycle 2 cycles after the edge that took the READ's write, offsets -3 to 19, 1 of 23 records with their verdict after 9 cycles
+
+The line-rate command figure is now taken over the line-rate stretches of
+every run. A command's wait counts when no frame above line rate had a beat
+between the last cycle before its write at which every FIFO was empty and its
+entry, so the 34-cycle worst case of the ``commands`` run, whose other traffic
+goes above line rate, is counted at last. The figure reads 38 (34 cycles and
+one STATUS poll period), where 1.1's read 8 from ``mixed``. Each run prints
+how many waits it counted and left out (133 and 118 in ``commands``), and the
+``workload`` and ``commands`` runs must leave some out. A run is still
+checked as a whole: a line-rate run may hold no frame above line rate. On the
+1.0 entry rule (``tests/cases/entry_rule_1_0.patch``, a planted fault that
+sign-off requires the bench to catch) ``latency``, ``commands``, ``mixed`` and
+``workload`` fail, for example::
+
+    R26: record 3 cycles after the READ's write, in the entry cycle, verdict after 8 cycles, expected 9
+    READ of stream 751 waited 366 cycles under traffic at or below line rate ..., bound 41
+
+All twelve runs passed on seeds 1 to 6 too. Coverage and mutants of release
+1.2 are in the table, from the release run (*Release 1.2*); the survivors are
+the same six mutants as before, under the numbers that the new RTL text gives
+them (0, 11, 23, 26, 99 and 104).
+
 =======================  ==============  ========================================
 Figure                   Bar             Result
 =======================  ==============  ========================================
