@@ -20,7 +20,9 @@ def block_end(text, start):
 
 
 def arcs(path):
-    """Each port's arcs as (pin, related pin, timing type, table) -> largest table entry."""
+    """Each port's arcs as (pin, related pin, timing type, table) -> the table's first entry, at
+    the smallest transition and load, which is where a port driven by a strong buffer and
+    lightly loaded sits."""
     text = open(path).read()
     found = {}
     for pin_match in re.finditer(r'^\s*pin\("([^"]+)"\)\s*\{', text, re.M):
@@ -36,7 +38,7 @@ def arcs(path):
                 numbers = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", values)]
                 if not numbers:
                     raise ValueError(f"{path}: pin {pin} has an empty {table}")
-                found[(pin, related.group(1) if related else "-", name, table)] = max(numbers, key=abs)
+                found[(pin, related.group(1) if related else "-", name, table)] = numbers[0]
     if not found:
         raise ValueError(f"{path}: no timing arc read")
     return found
