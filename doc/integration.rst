@@ -7,7 +7,7 @@ outline is the same block with a strip of 113.40 um removed along the north
 edge, so it is 3828.00 x 1825.74 um with the same origin in the south-west
 corner. The capture block to the north takes the strip when its deeper packet
 buffer is approved. Both outlines pass sign-off under the same limits in
-release 1.1 (*Release 1.1* in ``runs/``), and the chip can take either.
+release 1.2 (*Release 1.2* in ``runs/``), and the chip can take either.
 *HOPAK-SQT specification*, sections Floorplan and Outline revision, derives
 both sizes.
 
@@ -44,21 +44,22 @@ path starts or ends at an SRAM.
 =======  ===========  =========  ==========  =========
 Outline  Clock        Slow (ns)  Typ. (ns)   Fast (ns)
 =======  ===========  =========  ==========  =========
-base     ``clk``      1.758      1.114       0.755
-base     ``axi_clk``  1.723      1.106       0.763
-rev      ``clk``      1.928      1.223       0.826
-rev      ``axi_clk``  1.977      1.254       0.854
+base     ``clk``      2.065      1.309       0.879
+base     ``axi_clk``  2.084      1.316       0.888
+rev      ``clk``      1.796      1.147       0.785
+rev      ``axi_clk``  1.832      1.175       0.807
 =======  ===========  =========  ==========  =========
 
 These are the mean clock arrivals at the port registers in sign-off's port
-skew check of the release run (*Release 1.0* in ``runs/``), where the port
-registers of each clock lie within 0.11 ns of their mean.
+skew check of the release 1.2 runs (*Release 1.2* in ``runs/``), where the
+port registers of each clock lie within 0.12 ns of their mean.
 
 The timing models carry the latency in their clock pins as a minimum and a
 maximum clock tree path. The minimum is the arrival at the early SRAM clock
 pins, not at a register, so a chip tree balanced to the midpoint of the two
-would land about 0.27 ns early at slow. *Release 1.0* in ``runs/`` lists both
-paths of each model next to the register arrivals above.
+would land about 0.3 ns early at slow. In the 1.2 models of ``clk`` at slow
+the two paths are 1.43 and 2.11 ns in the base and 1.15 and 1.92 ns in the
+revision, against the register arrivals above.
 
 The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``
 with its transfers launched on the edges that ``axi_clk`` shares, so that the
@@ -194,6 +195,34 @@ lockup latch, so both clocks can shift together. Both outlines have the same
 chains in the same order (eight chains of 842 to 848 flops), because ``rev``
 is built from the scan-inserted netlist of ``base`` and keeps its stitch.
 
+Release 1.2
+-----------
+
+Release 1.2 lays both outlines out again from synthesis of the 1.1 RTL with
+one change, a REVISION field in ID, and adds a pool of spare cells for later
+metal-only fixes. For the chip:
+
+* The outlines, the pins, their layers and shapes are those of release 1.1:
+  every pin of each outline equals the hand-off pin file of release 1.1
+  (``signoff/pins/``) to the database unit (``make check-pin-file``). The
+  supply pins on TopMetal1 keep their places too, since the grid script did
+  not change.
+* ID reads 0x5351_0240 (REVISION 2), against 0x5351_0040 in releases 1.0 and
+  1.1. Software that finds REVISION 2 or more can rely on the command timing
+  of *HOPAK-SQT interface*, section Command timing.
+* The clock latency at the port registers moved, because the cells were
+  placed and the trees built anew: by +0.31 ns at slow and +0.12 ns at fast in
+  the base, and by -0.13 and -0.04 ns in the revision, against release 1.1.
+  The chip's tree must be balanced again to the table above. The timing
+  models' arcs move with it: against the 1.1 models, the mean setup arc of
+  the base fell by 0.30 ns at slow and its hold and clock-to-output arcs grew
+  by 0.31 and 0.19 ns, and the revision's moved the other way by 0.22, 0.22
+  and 0.07 ns. Single AXI4-Lite arcs moved by up to 1.6 ns, and every port
+  still meets the block's share of its cycle in sign-off's port budgets
+  (``flow/compare_models.py``, first table entries; *Release 1.2*).
+* A later metal-only release changes no pin, no base layer and no timing arc
+  outside the cone of its fix, and raises REVISION.
+
 Release 1.1
 -----------
 
@@ -220,10 +249,10 @@ outline moved. For the chip:
 Hand-off views
 --------------
 
-``make handoff`` writes a full set of views for each outline of release 1.1
-into ``build/handoff/base-eco/`` and ``build/handoff/rev-eco/``, from the
-routed layouts of ``make signoff`` (``SIGNOFF_RELEASE=1.0`` writes those of
-release 1.0 into ``build/handoff/base/`` and ``build/handoff/rev/``). Each view is read back once written (``handoff_check.tcl``).
+``make handoff`` writes a full set of views for each outline into
+``build/handoff/base/`` and ``build/handoff/rev/``, from the routed layouts
+of ``make signoff``. Each view is read back once written
+(``handoff_check.tcl``).
 
 .. list-table::
    :header-rows: 1

@@ -76,8 +76,8 @@ them (0, 11, 23, 26, 99 and 104).
 =======================  ==============  ========================================
 Figure                   Bar             Result
 =======================  ==============  ========================================
-lines                    90%             100%, 513 of 513
-branches                 90%             99.5%, 184 of 185
+lines                    90%             100%, 509 of 509
+branches                 90%             99.5%, 183 of 184
 mutants, all modules     26 of 30        26 of 30
 mutants, control logic   14 of 20        18 of 20
 =======================  ==============  ========================================
@@ -103,7 +103,8 @@ Survivors
 ---------
 
 Each was compared with the unmodified design at every port over all twelve
-runs, and none changed an output.
+runs, and none changed an output. The numbers are those of the release 1.2
+draw; the 1.0 draw gave the same six mutants as 0, 11, 22, 25, 100 and 105.
 
 ====  ==========================================================  ==========================================================
 No.   Mutant                                                      Why no test reaches it
@@ -112,10 +113,10 @@ No.   Mutant                                                      Why no test re
                                                                   which the memory already holds
 11    a statistics counter's clock gate clocked on the other      the counter moves half a cycle early; the specification
       edge                                                        gives no cycle in which a read must see an increment
-22    search unit: ``frame_end_valid`` never reset                a reset at every stage of a frame in flight changed
+23    search unit: ``frame_end_valid`` never reset                a reset at every stage of a frame in flight changed
                                                                   nothing outside
-25    byte pipeline: write enable stuck on for reads              rewrites the value the memory already holds
-100   classify pipeline: ``result_valid`` never reset             as for 22
-105   sweep counter bit 8 inverted                                every stream is still cleared and tracking starts on
+26    byte pipeline: write enable stuck on for reads              rewrites the value the memory already holds
+99    classify pipeline: ``result_valid`` never reset             as for 23
+104   sweep counter bit 8 inverted                                every stream is still cleared and tracking starts on
                                                                   time; nothing outside sees the sweep's order
 ====  ==========================================================  ==========================================================
