@@ -197,7 +197,7 @@ equiv-rev-final:
 	$(MAKE) --no-print-directory equiv-base NETLIST=$(BUILD)/layout/rev/final.v
 
 check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev:
-	$(MAKE) --no-print-directory $(subst -$(lastword $(subst -, ,$@)),,$@) LAYOUT_VARIANT=$(lastword $(subst -, ,$@))
+	$(MAKE) --no-print-directory $(patsubst %-$(lastword $(subst -, ,$@)),%,$@) LAYOUT_VARIANT=$(lastword $(subst -, ,$@))
 
 # The kit's extra DRC rules run for over an hour on this die, so the whole sign-off leaves them
 # out ([decks] in the shared settings) and this target runs the drc check alone with them, from
