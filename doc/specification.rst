@@ -596,7 +596,8 @@ tree net of a neighbouring register of the same clock. The chains keep their
 length, but the scan patterns and the shift simulation are run again after
 any fix. The spare gates, the tie cells and the tie nets are kept from
 repair, which would remove or buffer them. The flops are left free, because
-the clock tree builder stops on a kept sink.
+the clock tree builder stops on a kept sink, so repair may size them up, as
+it did three in the base.
 
 Reach and placement
 ~~~~~~~~~~~~~~~~~~~
@@ -620,20 +621,25 @@ or MUX2, whose outputs are buffered, or drive its return leg through that
 cluster's buffer. Unbuffered, an XOR2 or OAI21 over three runs of 400 um
 costs 1.34 and 1.43 ns, more than the slack.
 
-The pool is placed after global placement, by the registers that it gave
-each unit, found by name: the four search units (``g_port[n]``, port input,
-search, record and frame-end FIFOs), the merge arbiter and classify pipeline,
-the byte arbiter and byte pipeline, the host interface with the command
-engine, statistics and resets, and the two pass-through stages. The core is
-divided into squares of 150 um, and each square that holds registers gets a
-cluster at the register nearest its centre. A register left farther than
-150 um from every cluster gets one of its own. Legal placement then spreads a
-cluster over about 20 um, which the last 50 um of reach allows for. Squares
-without registers get nothing, so the empty lower right of the core, where
-no fix would reach, holds no spares. A cluster that falls in a pass-through
-fence joins the fence. A project check (``make check-spares``) reads the
-routed layout and fails if a register lies beyond the reach of a complete
-cluster, or a spare input is not tied, or a spare output is connected.
+The pool is placed after the first global placement of the base, by the
+registers that it gave each unit, found by name: the four search units
+(``g_port[n]``, port input, search, record and frame-end FIFOs), the merge
+arbiter and classify pipeline, the byte arbiter and byte pipeline, the host
+interface with the command engine, statistics and resets, and the two
+pass-through stages. The core is divided into squares of 130 um, and each
+square that holds registers gets a cluster at the register nearest its
+centre, its anchor. A register left farther than 130 um from every cluster
+gets one of its own. The placement after the chains are stitched moves
+registers by up to about 50 um, and legal placement spreads a cluster over
+about 20 um, which the last 70 um of reach allow for. Squares without
+registers get nothing, so the empty lower right of the core, where no fix
+would reach, holds no spares. A cluster that falls in a pass-through fence
+joins the fence. The revision takes the clusters with the base's netlist and
+moves each to where it placed the cluster's anchor. A project check (``make
+check-spares``) reads the routed layout and fails if a register lies beyond
+the reach of a complete cluster, a spare input is not tied, a spare gate's
+output is connected, or a spare flop is off the chains or off the ungated
+tree.
 
 The pool as placed in release 1.2 (``make check-spares`` on each routed
 outline). "Clusters" counts the complete clusters within reach of any

@@ -25,6 +25,11 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Command entry ECO`_, rev          523e1e0  SIGNOFF PASS    +1.365     0      +0.095     0         0          694,884
 `Release 1.1`_, base               dde91fa  SIGNOFF PASS    +1.550     0      +0.086     0         0          687,728
 `Release 1.1`_, rev                dde91fa  SIGNOFF PASS    +1.365     0      +0.095     0         0          694,884
+`Wire models`_, old figures        13eae5e  GDS, slack      +1.546     0      +0.087     0         \-         \-
+`Release 1.2`_, base, first        542bed3  FAIL, one open  \-         \-     \-         0         \-         \-
+`Release 1.2`_, first clone        c658b00  12/13 checks    +1.449     0      +0.081     0         0          \-
+`Release 1.2`_, base               d7c8b00  SIGNOFF PASS    +1.449     0      +0.084     0         0          719,375
+`Release 1.2`_, rev                d7c8b00  SIGNOFF PASS    +1.136     0      +0.081     0         0          726,159
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -39,6 +44,8 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Release 1.0: release-1.0.rst
 .. _Command entry ECO: command-entry-eco.rst
 .. _Release 1.1: release-1.1.rst
+.. _Wire models: wire-models.rst
+.. _Release 1.2: release-1.2.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal

@@ -15,38 +15,6 @@ hopak_sqt-base,setup_slack_ns,1.44915
 hopak_sqt-base,synth_cells,20865
 hopak_sqt-base,timed_endpoints,31410
 hopak_sqt-base,wire_length_um,3.82043e+06
-hopak_sqt-eco-base,bench_line_rate_command_wait_cycles,2
-hopak_sqt-eco-base,bench_records_per_cycle,1
-hopak_sqt-eco-base,bench_verdict_latency_cycles,8
-hopak_sqt-eco-base,cell_area_um2,687728
-hopak_sqt-eco-base,core_area_um2,7.17303e+06
-hopak_sqt-eco-base,die_area_um2,7.42303e+06
-hopak_sqt-eco-base,excepted_endpoints,1926
-hopak_sqt-eco-base,exceptions,12
-hopak_sqt-eco-base,hold_slack_ns,0.085711
-hopak_sqt-eco-base,max_delays_ns,14
-hopak_sqt-eco-base,period_ns,9.71
-hopak_sqt-eco-base,power_mw,43.8437
-hopak_sqt-eco-base,setup_slack_ns,1.55019
-hopak_sqt-eco-base,synth_cells,20738
-hopak_sqt-eco-base,timed_endpoints,31040
-hopak_sqt-eco-base,wire_length_um,3.85304e+06
-hopak_sqt-eco-rev,bench_line_rate_command_wait_cycles,2
-hopak_sqt-eco-rev,bench_records_per_cycle,1
-hopak_sqt-eco-rev,bench_verdict_latency_cycles,8
-hopak_sqt-eco-rev,cell_area_um2,694884
-hopak_sqt-eco-rev,core_area_um2,6.74351e+06
-hopak_sqt-eco-rev,die_area_um2,6.98893e+06
-hopak_sqt-eco-rev,excepted_endpoints,1926
-hopak_sqt-eco-rev,exceptions,12
-hopak_sqt-eco-rev,hold_slack_ns,0.094904
-hopak_sqt-eco-rev,max_delays_ns,14
-hopak_sqt-eco-rev,period_ns,9.71
-hopak_sqt-eco-rev,power_mw,43.9136
-hopak_sqt-eco-rev,setup_slack_ns,1.36487
-hopak_sqt-eco-rev,synth_cells,20738
-hopak_sqt-eco-rev,timed_endpoints,31040
-hopak_sqt-eco-rev,wire_length_um,3.88572e+06
 hopak_sqt-rev,bench_line_rate_command_wait_cycles,2
 hopak_sqt-rev,bench_records_per_cycle,1
 hopak_sqt-rev,bench_verdict_latency_cycles,8
