@@ -665,7 +665,7 @@ pass-through, east stage    256        11 / 9      3 / 3       91 / 94
 Both outlines hold the same 148 clusters, since the revision is built from
 the base's scan netlist: 2,109 spare cells (37 clusters have a flop on each
 clock) and 740 tie cells, 35,380 um2, which is 0.5% of the base's core and
-lies inside the utilization of each outline (51% and 54%).
+lies inside the utilization of each outline (50.5% and 53.9%).
 
 What the pool absorbs
 ~~~~~~~~~~~~~~~~~~~~~

@@ -264,7 +264,9 @@ all eight steps (``8 passed, 0 failed``) in about 11 minutes on 4 cores,
 beside the release run. The function step now includes the planted 1.0
 entry rule, and the last step reads the ID revision field from the
 synthesized netlist and sees the check fail on a netlist with one bit moved.
-d7c8b00 changes only a make rule that CI does not use.
+d7c8b00 changes only a make rule that CI does not use. On a clean clone of
+2707ef8, which adds only documents and records to the release commit, the
+eight steps passed again in 339 s on 8 cores.
 
 Not run
 -------
