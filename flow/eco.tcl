@@ -124,6 +124,9 @@ proc take_spare {master near} {
   }
   lassign $best distance inst
   lappend taken_spares $inst
+
+  # The pool keeps its gates from repair, and the database refuses to rewire a kept cell.
+  $inst setDoNotTouch 0
   puts [format "ECO: spare %s taken, %.1f um from %s" [$inst getName] [microns $distance] [$near getName]]
   return $inst
 }
@@ -135,8 +138,16 @@ proc join_spare {inst inputs} {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {[dict exists $inputs $pin]} {
-      lappend changed_nets [$iterm getNet] [dict get $inputs $pin]
+      set tie [$iterm getNet]
+      lappend changed_nets $tie [dict get $inputs $pin]
+      set kept [expr {$tie ne "NULL" && [$tie isDoNotTouch]}]
+      if {$kept} {
+        $tie setDoNotTouch 0
+      }
       $iterm disconnect
+      if {$kept} {
+        $tie setDoNotTouch 1
+      }
       $iterm connect [dict get $inputs $pin]
     } elseif {[$iterm isOutputSignal]} {
       $iterm connect $output
