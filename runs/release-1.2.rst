@@ -271,7 +271,26 @@ eight steps passed again in 339 s on 8 cores.
 Not run
 -------
 
-``make model`` is not part of the release run and did not change. The ECO
-stage (``flow/eco.tcl``) was not run in this release: it keeps the stage of
-release 1.1 with the patch taken out into a script of its own and the spare
-procedures added, and no change has used it yet.
+``make model`` is not part of the release run and did not change.
+
+The ECO stage (``flow/eco.tcl``) is not part of the release run either. After
+the release it was run once on the routed base, metal-only, with this patch
+script, which joins the nearest spare inverter to a register's output and
+leaves its new net without a load::
+
+    set register [register_inst "u_host.command_kind\[0\]"]
+    set spare [take_spare sg13g2_inv_1 $register]
+    set inverted [join_spare $spare [list A [register_q "u_host.command_kind\[0\]"]]]
+
+The first run stopped with ``ODB-0369``, because the database refuses to
+rewire a cell that the pool keeps from repair; a4198c1 clears the mark on
+the taken spare. The second run (``make gds LAYOUT_VARIANT=base-eco
+ECO_PATCH=... ECO_METAL_ONLY=1``) took ``spare_search0_11_inv_1_0``, 152 um
+from the register, and ended::
+
+    ECO: 0 cells added (0 of the patch, 0 from repair), 0 removed, 0 moved or resized, 3 nets routed again
+
+The finish stage passed on it, and every component line of its DEF, fill
+included, equals the base's, so only metal changed. The probe's open net
+would fail sign-off, so it was not signed off, and the script is not kept in
+the project: it changes the function. No real change has used the pool yet.
