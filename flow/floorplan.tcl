@@ -296,11 +296,15 @@ if {$revision} {
     if {![llength $tree]} {
       error "no $prefix in $::env(LAYOUT_NETLIST)"
     }
-    foreach buffer $tree {
-      $buffer setDoNotTouch 1
-      [[$buffer findITerm X] getNet] setDoNotTouch 1
+    foreach cell $tree {
+      $cell setDoNotTouch 1
+      foreach iterm [$cell getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
     }
-    puts "$prefix: [llength $tree] buffers kept"
+    puts "$prefix: [llength $tree] cells kept"
   }
 }
 

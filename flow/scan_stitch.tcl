@@ -279,8 +279,9 @@ if {$seen != $total} {
 # scan enable tree
 # Timing-driven placement buffers scan_en as a chain some 27 buffers deep, and timing repair,
 # which takes the constant net for a tie, strings it out again. The chain is replaced by a
-# tree that bisects the loads eight to a buffer, with larger buffers above the leaves, and
-# the tree is kept from repair.
+# tree of the smallest inverters that meet its slew, eight loads to a cell and an even number
+# of them on every path, and the tree is kept from repair. The reset trees below are of
+# buffers and bisect their loads.
 proc bisect {items} {
   if {[llength $items] <= 8} {
     return [list $items]
@@ -340,26 +341,58 @@ foreach inst $repeaters {
 }
 puts "scan_en: [llength $repeaters] repeaters taken out, [llength $loads] loads"
 
-# A tree for the loads of a net: eight loads to a buffer, larger buffers above the leaves,
-# each buffer at the centre of what it drives, and the tree kept from repair. With one_root,
-# a last buffer drives the top level, so the root net has a single load.
-proc build_tree {root_net loads prefix {one_root 0}} {
+# Splits loads into groups of at most eight, every group full but one, each cut across the
+# longer side of the loads' box.
+proc partition {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $items]
+  set groups [expr {([llength $items] + 7) / 8}]
+  set half [expr {8 * (($groups + 1) / 2)}]
+  concat [partition [lrange $sorted 0 [expr {$half - 1}]]] [partition [lrange $sorted $half end]]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+# A tree for the loads of a net, each cell at the centre of what it drives, and the tree kept
+# from repair. With one_root, a last cell drives the top level, so the root net has a single
+# load. A tree with sized 0 is of buffers, buf_4 at the leaves and buf_8 or buf_16 above them,
+# the reset trees' sizes (specification, Scan). With sized 1 it is of inverters, the loads go
+# eight to a cell, every cell starts as inv_1 and is sized by size_tree, and a last inverter
+# at the root makes the depth even where it is odd.
+proc build_tree {root_net loads prefix {one_root 0} {sized 0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set items [lmap iterm $loads {concat $iterm [location [$iterm getInst]]}]
   set depth 0
   set tree {}
-  while {[llength $items] > ($one_root ? 1 : 8)} {
+  while {[llength $items] > ($one_root || ($sized && $depth % 2) ? 1 : 8)} {
     incr depth
     set next {}
     set index 0
-    set buffer_master [$db findMaster [expr {$depth == 1 ? "sg13g2_buf_4" : [llength $items] <= 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
-    foreach group [bisect $items] {
+    if {$sized} {
+      set master [$db findMaster sg13g2_inv_1]
+      set groups [partition $items]
+    } else {
+      set master [$db findMaster [expr {$depth == 1 ? "sg13g2_buf_4" : [llength $items] <= 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
+      set groups [bisect $items]
+    }
+    foreach group $groups {
       set name ${prefix}_${depth}_$index
-      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set cell [odb::dbInst_create $block $master $name]
       set net [odb::dbNet_create $block ${name}_out]
-      [$buffer findITerm X] connect $net
-      [$buffer findITerm A] connect $root_net
+      [output_of $cell] connect $net
+      [$cell findITerm A] connect $root_net
       foreach item $group {
         set iterm [lindex $item 0]
         $iterm disconnect
@@ -367,13 +400,13 @@ proc build_tree {root_net loads prefix {one_root 0}} {
       }
       set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-      $buffer setLocation [dbu $x] [dbu $y]
-      $buffer setPlacementStatus PLACED
-      lappend tree $buffer $net
-      lappend next [list [$buffer findITerm A] $x $y]
+      $cell setLocation [dbu $x] [dbu $y]
+      $cell setPlacementStatus PLACED
+      lappend tree $cell $net
+      lappend next [list [$cell findITerm A] $x $y]
       incr index
     }
-    puts "$prefix level $depth: $index buffers"
+    puts "$prefix level $depth: $index cells"
     set items $next
   }
   foreach object $tree {
@@ -382,7 +415,52 @@ proc build_tree {root_net loads prefix {one_root 0}} {
   return $depth
 }
 
-build_tree $scan_enable $loads scan_en_tree
+# Sizes an inverter tree from its leaves up: a cell whose loads see a slew over the target at
+# slow takes the next size, until none does.
+proc size_tree {prefix depth target} {
+  set db [ord::get_db]
+  set sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+  for {set level 1} {$level <= $depth} {incr level} {
+    while {1} {
+      estimate_parasitics -placement
+      set grown 0
+      foreach inst [find_insts ${prefix}_${level}_*] {
+        set slew 0.0
+        foreach iterm [[[output_of $inst] getNet] getITerms] {
+          if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set slew [expr {max($slew, [get_property $pin slew_max])}]
+          }
+        }
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$slew > $target && $size < [llength $sizes] - 1} {
+          $inst setDoNotTouch 0
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+          $inst setDoNotTouch 1
+          incr grown
+        }
+      }
+      if {!$grown} {
+        break
+      }
+    }
+    set masters [dict create]
+    foreach inst [find_insts ${prefix}_${level}_*] {
+      dict incr masters [[$inst getMaster] getName]
+    }
+    puts "$prefix level $level: $masters"
+  }
+}
+
+# The scan enable changes only between shift and capture, with a whole 40 ns shift cycle to
+# settle, so its tree is sized for slew alone: half the library's limit at slow, which leaves
+# room for the routed wire. The functional constraints hold scan_en at 0, which leaves its
+# nets without a slew, so the case is lifted while the tree is sized.
+set scan_enable_slew 1.25
+set depth [build_tree $scan_enable $loads scan_en_tree 0 1]
+unset_case_analysis [get_ports scan_en]
+size_tree scan_en_tree $depth $scan_enable_slew
+set_case_analysis 0 [get_ports scan_en]
 
 # reset trees
 # In scan mode each reset pin drives its domain through the synchronizer's bypass. Placement

@@ -293,7 +293,7 @@ def main():
                     continue
                 if pin == "SCE":
                     if not reaches_port(design, macros, net, "scan_en"):
-                        fault(f"{name} SCE is on {net}, which scan_en does not reach through buffers")
+                        fault(f"{name} SCE is on {net}, which scan_en does not reach through buffers and an even number of inverters")
                     continue
                 tie, tie_pin = (f"{key}_tie_high", "L_HI") if pin == "RESET_B" else (None, "L_LO")
                 ties = [inst for inst, member_pin in members
@@ -372,15 +372,18 @@ def driver_of(design, macros, net):
 
 
 def reaches_port(design, macros, net, port):
-    """Whether an input port drives the net through buffers alone."""
+    """Whether an input port drives the net through buffers and an even number of inverters."""
+    inverted = False
     for _ in range(64):
         driver = driver_of(design, macros, net)
         if driver is None:
             return False
         if driver[0] == "PIN":
-            return driver[1] == port
+            return driver[1] == port and not inverted
         master = design.components[driver[0]]["master"]
-        if not master.startswith("sg13g2_buf_"):
+        if master.startswith("sg13g2_inv_"):
+            inverted = not inverted
+        elif not master.startswith("sg13g2_buf_"):
             return False
         net = design.net_of.get((driver[0], "A"))
     return False
