@@ -33,8 +33,20 @@ puts "[llength $macros] macros taken off clk"
 
 # clk and axi_clk trees
 # Liberty's fanout limit of 8 binds the clock nets too, so no cluster takes more sinks.
-clock_tree_synthesis -sink_clustering_size 8
+# The builder's own slew aim at the registers is 84 ps at slow, which on the kit's wire models
+# takes buf_4 and buf_8 to drive a leaf of seven or eight registers. Sign-off holds clock pins
+# to 150 ps at typical, and 130 ps at slow comes to under 100 ps there, so most leaves are
+# buf_2 and the tree is three or four levels shorter.
+clock_tree_synthesis -sink_clustering_size 8 -max_slew 0.130
 set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# The constraints are read again on the built tree before the macro clocks are hung. The
+# chains' estimates change with that reading, by 0.15 ns on one chain of the base, and a
+# chain chosen before it can land outside the stage's window.
+repair_design
+read_constraints
+set_wire_models
 estimate_parasitics -placement
 
 # macro clocks at a set offset
@@ -160,11 +172,11 @@ set taps [tree_nets $clock_port_net]
 if {![llength $taps]} {
   error "no clk tree net to tap"
 }
-set mean [register_late_mean]
-set target [expr {$mean + $macro_offset}]
-set stage_delay 0.13
-set index 0
-foreach inst $macros {
+
+# Hangs a macro's two clock pins on a chain from the tap that lands them nearest the target,
+# and returns the chain's buffers and nets.
+proc hang_macro {inst index} {
+  global floorplan taps mean macro_offset macro_window target stage_delay
   set box [$inst getBBox]
   set xs {}
   set ys {}
@@ -180,7 +192,6 @@ foreach inst $macros {
   } else {
     set y [expr {[microns [$box yMin]] - $floorplan(macro_halo) - 2.0}]
   }
-  incr index
 
   # Each tap is ranked with none, one or two extra buffers at the end of its chain.
   set ranked {}
@@ -218,8 +229,49 @@ foreach inst $macros {
   set stage_delay [expr {([late_arrival [$inst getName]/A_CLK] - $tap_arrival) / $stages}]
   puts [format "%-44s %d buffers from %-26s %+.3f ns after %d tries" [$inst getName] $stages \
     [[$output getNet] getName] [macro_offset_of $inst $mean] [llength $tried]]
+  return $objects
 }
 
+# Hangs again every macro that lies outside the window, and returns how many it hung.
+proc hang_outside {window} {
+  global chains macros mean target macro_offset
+  set mean [register_late_mean]
+  set target [expr {$mean + $macro_offset}]
+  set again 0
+  foreach inst $macros {
+    if {abs([macro_offset_of $inst $mean] - $macro_offset) <= $window} {
+      continue
+    }
+    lassign [dict get $chains $inst] index objects
+    foreach {buffer net} $objects {
+      $buffer setDoNotTouch 0
+    }
+    remove_branch $inst $objects
+    dict set chains $inst [list $index [hang_macro $inst $index]]
+    incr again
+  }
+  return $again
+}
+
+set mean [register_late_mean]
+set target [expr {$mean + $macro_offset}]
+set stage_delay 0.13
+set chains [dict create]
+set index 0
+foreach inst $macros {
+  incr index
+  dict set chains $inst [list $index [hang_macro $inst $index]]
+}
+
+# Chains that share a tap slow it, so a macro hung early can drift when a later chain joins
+# its tap. Such macros are hung again, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set again [hang_outside $stage_window]
+  if {!$again} {
+    break
+  }
+  puts "round $round: $again macros hung again"
+}
 check_macro_clocks $stage_window
 
 # axi_clk balanced to clk
@@ -253,7 +305,11 @@ estimate_parasitics -placement
 # Where an address or enable net that feeds several macros misses the hold margin, a delay
 # cell goes in ahead of the fanout beside its driver, so one cell serves every macro on it.
 # Single loads, such as the write data, are left to the hold repair below.
-set hold_margin 0.1
+# Each hold repair keeps 0.05 ns in hand. Against sign-off, the placement and global-route
+# estimates of release 1.2 were right on average, and a margin of 0.1 ns there padded 120 to
+# 265 endpoints that sign-off put above it, while the repair on extracted wires catches the
+# rest (specification, Hold repair).
+set hold_margin 0.05
 set trunk_cells 0
 foreach net [$block getNets] {
   set macro_pins {}
@@ -281,11 +337,23 @@ puts "$trunk_cells delay cells in macro address and enable trunks"
 estimate_parasitics -placement
 
 # repair on the built tree, setup at slow, hold at slow and fast
-repair_design
 repair_timing -setup {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
+
+# chains again where repair moved them
+# Setup repair can slow a chain whose stages cross a macro row, by 0.15 ns on one chain of
+# the base. A macro that lies outside the stage's window then gets its chain again, and hold
+# is repaired once more for its new clock.
+set again [hang_outside $stage_window]
+if {$again} {
+  puts "$again macros hung again after repair"
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+}
+
 check_placement -verbose
 global_connect
 check_layout
