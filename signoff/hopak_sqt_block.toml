@@ -1,5 +1,7 @@
-# HOPAK-SQT sign-off settings shared by both outlines
+# HOPAK-SQT sign-off settings shared by both outlines; the variant selects the outline
 include = "signoff/hopak_sqt.limits.toml"
+name = "hopak_sqt-$variant"
+design = "design.json"
 
 # axi_clk is clk divided by two at the clock generator and arrives edge-aligned
 related_clocks = [["clk", "axi_clk"]]
@@ -99,3 +101,35 @@ output_ns = [0.0, 4.85]
 # The main rule deck runs in full.
 [decks]
 extra_rules = false
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/synth/hopak_sqt.v"
+def = "build/layout/$variant/final.def"
+gds = "build/layout/$variant/final.gds"
+
+# A stream command enters within 41 cycles of being taken under line-rate traffic (interface,
+# FIFOs and arbitration), and the bench reports the longest wait that it measured while the
+# traffic around a command kept to line rate.
+[[goal]]
+figure = "bench_max_line_rate_command_wait_cycles"
+max = 41
+
+# Release 1.3 recovers area and power and gives no timing margin away for them. The spare
+# pool's reach of 200 um is derived from 1.1 ns of setup slack at slow (specification, Reach
+# and placement), and hold keeps the 0.05 ns that the extracted repair aims at.
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 1.1
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+# The entry rule of release 1.0 must stay caught: with it, a stream command can wait without
+# bound under line-rate traffic.
+[[fault]]
+patch = "tests/cases/entry_rule_1_0.patch"
+fails = "bench"
