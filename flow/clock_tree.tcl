@@ -41,9 +41,8 @@ clock_tree_synthesis -sink_clustering_size 8 -max_slew 0.130
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
-# The constraints are read again on the built tree before the macro clocks are hung. The
-# chains' estimates change with that reading, by 0.15 ns on one chain of the base, and a
-# chain chosen before it can land outside the stage's window.
+# Design repair and the constraints on the built tree come before the macro chains, so that
+# the chains are chosen on the timing that the repairs below see.
 repair_design
 read_constraints
 set_wire_models

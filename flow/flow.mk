@@ -347,6 +347,20 @@ handoff-compare-bad:
 
 # macro clock offsets, read paths, input setup and hold, hold cells on macro inputs, and the
 # scan enable and reset trees of the routed block
+# Added cells of the routed layout: tie cells by the pins they hold, the scan enable and
+# reset trees by level, and hold cells by the endpoints they serve at each corner. The
+# power table of a sign-off run goes by group with flow/power_groups.py.
+.PHONY: added-cells-report
+added-cells-report: $(LAYOUT_DIR)/final.odb
+	set -o pipefail; $(LAYOUT_ENV) REPORT_STAGE=final $(LAYOUT_TOOL) -exit -no_init flow/tie_and_tree_report.tcl \
+		2>&1 | tee $(LAYOUT_DIR)/tie_and_tree_report.log
+	set -o pipefail; for corner in fast slow; do \
+		$(LAYOUT_ENV) REPORT_CORNER=$$corner $(LAYOUT_TOOL) -exit -no_init flow/hold_cells.tcl \
+			2>&1 | tee $(LAYOUT_DIR)/hold_cells_$$corner.log || exit 1; \
+	done
+	$(PYTHON_EXE) flow/cell_inventory.py --synth $(SYNTH_NETLIST) --def $(LAYOUT_DIR)/final.def \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --title "$(LAYOUT_VARIANT)" | tee $(LAYOUT_DIR)/cell_inventory.log
+
 closure-report: $(LAYOUT_DIR)/final.odb
 	set -o pipefail; for run in func:slow func:fast shift:slow shift:fast; do \
 		mode=$${run%:*}; corner=$${run#*:}; \

@@ -48,9 +48,15 @@ write_db $layout_dir/9_route_detailed.odb
 # nanosecond and more, which eats the hold margin. Hold is therefore repaired once more on
 # extracted wires, as an ECO: every net of a new, resized or moved cell loses its wire, and
 # the router lays those nets again.
+# Port budgets count from a register clock pin at the mean arrival, which the constraints pick
+# on the wires loaded when they are read. They are read again on the extracted wires, as
+# sign-off reads them, and the SPEF after them. With the pin picked on the estimates, a MAC
+# input that sign-off put at +0.033 ns read 0.00 here.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::extraction_rules
 write_spef $layout_dir/9_route_detailed.spef
+read_spef $layout_dir/9_route_detailed.spef
+read_constraints
 read_spef $layout_dir/9_route_detailed.spef
 
 set block [ord::get_db_block]
