@@ -295,6 +295,38 @@ foreach corner {slow fast} {
     [mean_clock_arrival clk $corner] [mean_clock_arrival axi_clk $corner] $root_buffers]
 }
 
+# scan enable cells that the tree stretched
+# The tree builder moves clock gates to their registers, by over a millimetre for one, and
+# a scan enable leaf that reaches the gate's test enable then stretches with it. A tree cell
+# whose loads see more than the scan stitch stage's 1.25 ns of slew at slow takes the next
+# size, with the case on scan_en lifted as there, until the constraints are read again below.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+set inverter_sizes {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set resized 0
+foreach inst [find_insts scan_en_tree_*] {
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set size [lsearch -exact $inverter_sizes [[$inst getMaster] getName]]
+  while {$size >= 0 && $size < [llength $inverter_sizes] - 1} {
+    set slew 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set slew [expr {max($slew, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+      }
+    }
+    if {$slew <= 1.25} {
+      break
+    }
+    incr size
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster [lindex $inverter_sizes $size]]
+    $inst setDoNotTouch 1
+    estimate_parasitics -placement
+    incr resized
+  }
+}
+puts "$resized sizes taken by scan enable cells after the tree"
+
 # port budgets on the built tree
 read_constraints
 set_wire_models
