@@ -336,11 +336,11 @@ estimate_parasitics -placement
 # Where an address or enable net that feeds several macros misses the hold margin, a delay
 # cell goes in ahead of the fanout beside its driver, so one cell serves every macro on it.
 # Single loads, such as the write data, are left to the hold repair below.
-# Each hold repair keeps 0.05 ns in hand. Against sign-off, the placement and global-route
-# estimates of release 1.2 were right on average, and a margin of 0.1 ns there padded 120 to
-# 265 endpoints that sign-off put above it, while the repair on extracted wires catches the
-# rest (specification, Hold repair).
-set hold_margin 0.05
+# This repair keeps 0.1 ns in hand, the later two 0.05 ns (specification, Hold repair). Here
+# the MAC and pass-through port buffers become delay cells, one cell a port. With 0.05 ns
+# they came out short, and the repair on extracted wires added 942 cells in the base, against
+# 533 after this margin.
+set hold_margin 0.1
 set trunk_cells 0
 foreach net [$block getNets] {
   set macro_pins {}

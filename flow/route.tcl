@@ -19,8 +19,8 @@ global_route -verbose -congestion_report_file $layout_dir/9_route_congestion.rpt
 
 # hold on global-route wires
 # The clock tree stage repaired hold on placement estimates, and the routes eat part of its
-# margin, so hold is repaired again here, with the same margin, and the moved cells are
-# routed afresh.
+# margin, so hold is repaired again here, keeping 0.05 ns, and the moved cells are routed
+# afresh.
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.05
 global_route -start_incremental
