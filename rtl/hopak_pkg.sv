@@ -11,8 +11,8 @@ package hopak_pkg;
   localparam int SIGNATURE_BYTES = 10;
   localparam int SEARCH_LIMIT_BYTES = 128;
 
-  // ID revision field, raised by each release. A metal-only change sets it by moving the
-  // joins of its constant cells.
+  // ID revision field, raised by each change of logic and kept by a new layout of the same
+  // logic. A metal-only change sets it by moving the joins of its constant cells.
   localparam logic [7:0] REVISION = 8'd2;
 
   // verdict classes
