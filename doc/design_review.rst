@@ -594,3 +594,42 @@ as the table says, before the pool was laid out.
      - low
      - Replaced by the count of clusters within reach.
      - \-
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2 read the RTL against the interface and found no
+functional fault that it could show, so release 1.3 changes no logic. It did
+find two statements of the interface that name a cycle inside the block, which
+a testbench cannot check from the document alone. The spare pool is unchanged
+in release 1.3, so it had no new review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R46
+     - The conflict table said that "the event in the cycle of the clear is
+       not counted". A drop pulse reaches the statistics a cycle after its
+       beat, so the cycle meant is not visible at the pins.
+     - low
+     - Stated at the pins: the clear falls at a given edge after the COMMAND
+       write is taken, and each counter's event at a given edge after its
+       beat, with the window in which the order is free.
+     - No bench case: the locked bench clears the statistics only with no
+       traffic.
+   * - R47
+     - The reset section decided a frame's tracking "before TRACKING is
+       set", an internal event; a frame whose first beat is sampled at the
+       edge that sets TRACKING is tracked.
+     - low
+     - Stated at the pins: tracking starts at edge 1,025 after the first
+       edge that samples ``rst_n`` high, and STATUS reads TRACKING 1 from the
+       read whose address follows it.
+     - The bench treats frames up to the edge after it reads TRACKING as
+       optional, so it does not check the exact edge.

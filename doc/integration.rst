@@ -6,8 +6,9 @@ HOPAK-SQT is delivered as one hard block, ``hopak_sqt``, in two outlines. The
 outline is the same block with a strip of 113.40 um removed along the north
 edge, so it is 3828.00 x 1825.74 um with the same origin in the south-west
 corner. The capture block to the north takes the strip when its deeper packet
-buffer is approved. Both outlines pass sign-off under the same limits in
-release 1.2 (*Release 1.2* in ``runs/``), and the chip can take either.
+buffer is approved. Both outlines meet every limit of the specification in
+release 1.3, and the chip can take either; the release's own power goals are
+still open (*Release 1.3* in ``runs/``).
 *HOPAK-SQT specification*, sections Floorplan and Outline revision, derives
 both sizes.
 
@@ -44,15 +45,15 @@ path starts or ends at an SRAM.
 =======  ===========  =========  ==========  =========
 Outline  Clock        Slow (ns)  Typ. (ns)   Fast (ns)
 =======  ===========  =========  ==========  =========
-base     ``clk``      2.065      1.309       0.879
-base     ``axi_clk``  2.084      1.316       0.888
-rev      ``clk``      1.796      1.147       0.785
-rev      ``axi_clk``  1.832      1.175       0.807
+base     ``clk``      1.912      1.210       0.814
+base     ``axi_clk``  1.914      1.227       0.838
+rev      ``clk``      1.905      1.206       0.813
+rev      ``axi_clk``  1.909      1.201       0.802
 =======  ===========  =========  ==========  =========
 
 These are the mean clock arrivals at the port registers in sign-off's port
-skew check of the release 1.2 runs (*Release 1.2* in ``runs/``), where the
-port registers of each clock lie within 0.12 ns of their mean.
+skew check of the release 1.3 runs (*Release 1.3* in ``runs/``), where the
+port registers of each clock lie within 0.15 ns of their mean.
 
 The timing models carry the latency in their clock pins as a minimum and a
 maximum clock tree path. The minimum is the arrival at the early SRAM clock
@@ -195,6 +196,27 @@ lockup latch, so both clocks can shift together. Both outlines have the same
 chains in the same order (eight chains of 842 to 848 flops), because ``rev``
 is built from the scan-inserted netlist of ``base`` and keeps its stitch.
 
+Release 1.3
+-----------
+
+Release 1.3 lays both outlines out again from the logic of release 1.2, to
+recover area and power: tie cells are shared, the scan enable tree is sized
+for its slew, the clock tree aims at a looser slew that sign-off allows, and
+hold is repaired with less in hand. For the chip:
+
+* The outlines and every pin are those of release 1.2 and 1.1
+  (``make check-pin-file``: 1,277 of 1,277 equal in each outline).
+* ID still reads 0x5351_0240 (REVISION 2), since no logic changed.
+* The clock latency at the port registers moved with the new trees, against
+  release 1.2: by -0.15 ns at slow and -0.07 ns at fast in the base, and by
+  +0.11 and +0.03 ns in the revision. The chip's tree must be balanced again
+  to the table above, and the timing models' arcs move with it (*Release
+  1.3* in ``runs/`` gives them against sign-off's paths).
+* Workload power at typical is 44.23 mW (base) and 44.66 mW (revision),
+  against 45.32 and 45.22 mW in release 1.2. The chip's power budget for the
+  block can come down by that much, but not by the 3% that this release
+  aimed at.
+
 Release 1.2
 -----------
 
@@ -221,7 +243,8 @@ metal-only fixes. For the chip:
   still meets the block's share of its cycle in sign-off's port budgets
   (``flow/compare_models.py``, first table entries; *Release 1.2*).
 * A later metal-only release changes no pin, no base layer and no timing arc
-  outside the cone of its fix, and raises REVISION.
+  outside the cone of its fix, and raises REVISION, as every change of logic
+  does. A release that lays out the same logic again keeps REVISION.
 
 Release 1.1
 -----------

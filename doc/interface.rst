@@ -239,10 +239,12 @@ Offset   Register            Type  Content
 0x080    UNKNOWN_STREAMS     RO    records with a stream ID of 1,024 or more
 =======  ==================  ====  ============================================================
 
-REVISION tells the releases apart. It reads 0 on releases 1.0 and 1.1 and 2
-on release 1.2, so ID reads 0x5351_0040 on the first two and 0x5351_0240 on
-1.2 with ``WINDOW_BITS`` = 64. A later release, a metal-only change
-included, raises it. Software should apply the command timing below only
+REVISION follows the logic that software can see. From release 1.2 on,
+every change of logic raises it, a metal-only fix included, and a new layout
+of the same logic keeps it. It reads 0 on releases 1.0 and 1.1 and 2 on
+releases 1.2 and 1.3, since 1.3 lays out the logic of 1.2 again. ID
+therefore reads 0x5351_0040 on the first two and 0x5351_0240 on 1.2 and 1.3
+with ``WINDOW_BITS`` = 64. Software should apply the command timing below only
 where REVISION is 2 or more. A part that reads 0 may be release 1.0, whose
 stream commands can wait without bound under line-rate traffic, so there
 software should read counters only while traffic pauses, or give each
@@ -264,6 +266,32 @@ Kind   Command             Effect
 2      READ_CLEAR          loads RESULT_* with the state that the clear replaces
 3      CLEAR_STATISTICS    clears the statistics registers; the stream field is ignored
 =====  ==================  ===============================================================
+
+CLEAR_STATISTICS zeroes the statistics registers at one ``clk`` edge. An
+event counted at that edge or earlier is cleared with the rest, and one
+counted after it stays in the new count. Let W be the edge at which the
+COMMAND write is taken (``awready`` and ``wready`` sampled high). When the
+write is accepted while TRACKING reads 1 and no command from before an AXI
+reset is still in flight, the clear falls exactly at edge W+4. Otherwise it
+may wait, as any command does, and falls at W+4 or later but no later than
+R-3, where R is the edge that takes the address of the first STATUS read
+after W that returns BUSY 0. An event counted after W+4 and no later than
+R-3 may then land on either side. Each event is counted at a fixed edge:
+
+===================  ==================================================================
+Register             Event counted at
+===================  ==================================================================
+RECORD_DROPS n       3 edges after port n samples the beat that completes the signature
+FRAME_END_DROPS n    3 edges after port n samples the frame's last beat
+ERRORED_FRAMES n     2 edges after port n samples the frame's last beat
+UNKNOWN_STREAMS      the edge at which ``verdict_valid`` of its verdict is sampled high
+===================  ==================================================================
+
+For example, with the clear at W+4, a record dropped from a beat that port 0
+samples at W+1 is cleared, and one from a beat sampled at W+2 is counted
+after the clear. An errored frame counts after the clear when its last beat
+is sampled at W+3 or later, and an UNKNOWN verdict when ``verdict_valid`` is
+sampled high at W+5 or later.
 
 A COMMAND write while BUSY is 1 is ignored and answered with SLVERR.
 Otherwise it is accepted, and the host polls STATUS until BUSY falls. The
@@ -321,7 +349,7 @@ a command and records of its stream         the command takes effect between two
 SRAM read and write of one address          never seen outside; every operation reads the latest state
 STATUS read while a COMMAND write lands     BUSY may read 0 or 1; the order is free
 AXI read and write together                 served independently; a read of RESULT_* while a command runs returns the old value
-CLEAR_STATISTICS and a counted event        the event in the cycle of the clear is not counted
+CLEAR_STATISTICS and a counted event        cleared if counted at or before the clear's edge, given under Commands
 ==========================================  ==================================================================
 
 Resets
@@ -330,26 +358,33 @@ Resets
 ``rst_n`` resets the core alone. While it is low and until tracking starts,
 no record, verdict or byte count is made, the FIFOs and pipelines are empty,
 and the statistics read 0. When it rises, the core runs a 1,024-cycle sweep
-that zeroes every stream, then sets TRACKING. A frame whose first beat
-arrives before TRACKING is set is ignored whole, up to its ``tlast``. It
-gives no record, no verdict, no bytes, no ERRORED_FRAMES count and no
-RECORD_DROPS or FRAME_END_DROPS count, even when its signature or its last
-beat comes after TRACKING is set. A search unit decides this once per frame,
-at the first beat. A search unit learns where frames begin only from the
-``tlast`` of the frame before, and a core reset clears that, so it takes the
-first beat it sees after the reset as a first beat. A frame that was in
+that zeroes every stream, then starts tracking. We number the ``clk`` edges
+from the first one that samples ``rst_n`` high, which is edge 0. Tracking
+starts at edge 1,025, after the two synchronizer stages and the sweep. A
+STATUS read whose address is taken at edge 1,025 or earlier returns TRACKING
+0, and one taken later returns 1.
+
+A frame whose first beat is sampled at the port at edge 1,025 or later is
+tracked. A frame whose first beat is sampled earlier is ignored whole, up to
+its ``tlast``. It gives no record, no verdict, no bytes, no ERRORED_FRAMES
+count and no RECORD_DROPS or FRAME_END_DROPS count, even when its signature
+or its last beat comes after edge 1,025. A search unit decides this once per
+frame, at the first beat. It learns where frames begin only from the
+``tlast`` of the frame before, and a core reset clears that. The port
+register is held in reset up to edge 1, so the search unit takes the first
+beat sampled at edge 2 or later as a first beat. A frame that was in
 progress when the reset ended is therefore ignored whole if one of its beats
-arrives before TRACKING is set, as one does whenever ``tvalid`` stays high.
-If the MAC holds ``tvalid`` low in the middle of a frame from the reset until
-TRACKING is set (the 1,024 cycles of the sweep and the reset synchronizer's
-cycles), the rest of that frame is taken as a new frame, and a signature in
-it is tracked. The ports carry no first-beat marker, and a register that kept frame
-boundaries through a core reset would need no reset and start unknown at
-power-up, so the block does not guard against this case. A command pending during a core
-reset waits, and runs after the sweep. The AXI4-Lite slave goes on
-answering, and RESULT_* keep their values. It also accepts a COMMAND write
-while the core is in reset, because the command is held in the slave's own
-register, which that reset does not touch, and runs once TRACKING is set.
+is sampled at an edge from 2 to 1,024, as one is whenever ``tvalid`` stays
+high. If the MAC holds ``tvalid`` low in the middle of a frame at every edge
+from 2 to 1,024, the rest of that frame is taken as a new frame, and a
+signature in it is tracked. The ports carry no first-beat marker, and a
+register that kept frame boundaries through a core reset would need no reset
+and start unknown at power-up, so the block does not guard against this
+case. A command pending during a core reset waits, and runs after the sweep.
+The AXI4-Lite slave goes on answering, and RESULT_* keep their values. It
+also accepts a COMMAND write while the core is in reset, because the command
+is held in the slave's own register, which that reset does not touch, and
+runs once TRACKING is set.
 
 ``axi_rst_n`` resets the AXI4-Lite slave alone. While it is low and for two
 ``axi_clk`` cycles after it rises, no ready or valid output is asserted. A

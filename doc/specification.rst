@@ -459,6 +459,17 @@ arrival at slow by buffers at its root. Figures for both outlines are in
 *Closure hardening* in ``runs/``. The Liberty model carries the latency, so
 the chip can balance its tree against it.
 
+The builder's own aim for the slew at the registers is 84 ps at slow. On the
+kit's wire models that takes ``buf_4`` and ``buf_8`` to drive a leaf of
+seven or eight registers and about 120 um of wire, and in release 1.2 the
+tree grew to 26,911 um2 and 10 to 12 levels in the base. Sign-off holds the
+registers' clock slew to 150 ps at typical, and Liberty's transition limit is
+2.5 ns, so since release 1.3 the tree aims at 130 ps at slow, which comes to
+under 100 ps at typical. Most leaves are then ``buf_2`` and ``buf_4``, and the
+tree is 8 to 10 levels deep. A looser aim (160 ps) made each level slower and brought back
+both latency and power, and a skew limit made the builder give up the buffer
+families and grow the tree (*Area and power recovery* in ``runs/``).
+
 The 22 macro clock pins (``A_CLK`` and ``B_CLK`` of eleven macros) are not
 balanced with the registers. They are clocked early by a set offset, because
 the SRAM read path is the longest register path of the block and an early
@@ -506,6 +517,57 @@ common with the registers' and so carries more derate. The window is as wide
 as two buffers of a chain, the step in which the tap search moves the
 arrival. At fast the pins lie 0.15 to 0.25 ns early, which no window holds.
 
+Hold repair
+-----------
+
+Hold is repaired three times: on placement estimates once the tree is built,
+on global routes, and on extracted wires after detailed routing, where the
+touched nets are routed again. The first pass keeps 0.1 ns in hand and the
+other two 0.05 ns, and sign-off asks for +0.05 ns at both corners. Hold is
+decided at fast. At slow the worst register hold slack is about 0.3 ns.
+
+Most hold cells are there for a reason that no margin changes. The MAC and
+pass-through inputs have a minimum input delay of 0.0 ns from the mean clock
+arrival, and their registers clock up to 0.14 ns after the mean at fast, so
+each needs 0.24 to 0.29 ns of delay, which the repair gets by sizing the port
+buffer into a ``dlygate4sd3``. The macros' address and write data inputs need
+0.3 to 0.44 ns of hold after their clock at fast, less what the early macro
+clock (section Clock tree) takes back. The rest are on short paths between
+neighbouring registers, the scan chains' ``Q`` to ``SCD`` among them, which
+the flow's functional constraints also time.
+
+Release 1.2 kept 0.1 ns in hand on placement and global routes. We timed its
+final netlist under each of the flow's wire models and set every endpoint
+against sign-off's hold at fast (endpoints that sign-off puts under 0.15 ns):
+
+=========  ==========  ====================  =======  =================  ==============
+Outline    Wires       Endpoints             Mean     Worst optimistic   Padded beyond
+                                                                         sign-off's need
+=========  ==========  ====================  =======  =================  ==============
+base       placement   1,551                 +0.003   +0.090             120
+base       global      1,551                 +0.002   +0.081             82
+base       extracted   1,551                 +0.003   +0.039             0
+rev        placement   1,435                 +0.014   +0.149             217
+rev        global      1,435                 +0.007   +0.143             265
+rev        extracted   1,435                 +0.004   +0.049             0
+=========  ==========  ====================  =======  =================  ==============
+
+The estimates are right on average. On global routes no margin near 0.1 ns
+covers their worst error, and what that pass pads is never taken back, while
+the pass on extracted wires is within 0.05 ns of sign-off. So the pass on
+global routes keeps 0.05 ns and leaves the rest to the last. The first pass
+keeps 0.1 ns for the ports: it is the pass that turns each MAC and
+pass-through port buffer into a delay cell, one cell a port, and with 0.05 ns
+those came out short, so that the last pass added a buffer behind them (942
+cells in the base against 533). The last pass reads the constraints again on
+the extracted wires first, because the port budgets count from a register
+clock pin at the mean arrival that the constraints pick on the wires loaded
+when they are read. Taking every margin to 0.0 but the last did not pay: the
+last pass then added 949 cells. Barring plain buffers from the repair cut the
+count by a third but added area, because most endpoints need under 0.055 ns,
+where one ``buf_1`` is the cheapest cell (*Area and power recovery* in
+``runs/``).
+
 Scan
 ----
 
@@ -520,16 +582,90 @@ the RTL, and the layout connects the chains.
 
 Three nets reach most of the flops and are built as trees by script once the
 chains are stitched, because placement and timing repair would otherwise
-string them out as chains of buffers. ``scan_en`` reaches its 6,878 loads
-through a tree 4 deep. Each reset has a tree of its own from the scan-mode
-select behind its synchronizer, built 4 deep for the 602 loads of ``rst_n``
-and 3 deep for the 351 of ``axi_rst_n``. In every tree a buffer drives eight
+string them out as chains of buffers. In every tree a buffer drives eight
 loads at most and stands at their centre, and repair leaves the tree alone.
+
+``scan_en`` reaches its 7,063 loads (the flops' ``SCE`` and the clock gates'
+test enables) through a tree 4 deep. It changes only between shift and
+capture, with a whole 40 ns shift cycle to settle, and both modes hold it
+constant, so slew, capacitance and fanout are its only limits. Its loads are
+split eight to a leaf, every leaf full but one, and the tree is built of
+inverters, an even number on every path. Every cell starts as ``inv_1`` and
+takes the next size while a load sees a slew over 1.25 ns at slow, half the
+library's limit, which leaves room for the routed wire. The clock tree stage
+checks the tree once more, because the tree builder moves clock gates to
+their registers, and a leaf that reaches a moved gate's test enable stretches
+with it (over a millimetre for one gate of the base). Since release 1.3 that
+gives 883 ``inv_1`` leaves and 127 inverters above them, 1,010 cells and
+about 5,600 um2. Release 1.2 built the same tree with ``buf_4`` leaves and
+``buf_8`` above them, split by halves, into 1,170 buffers and 18,307 um2.
+Split by count, a leaf can still take loads from both sides of an empty
+stretch of the core, so the longest leaves span several hundred um.
+
+Each reset has a tree of its own from the scan-mode select behind its
+synchronizer, built 4 deep for the 602 loads of ``rst_n`` and 3 deep for the
+351 of ``axi_rst_n``, with ``buf_4`` leaves and ``buf_8`` or ``buf_16`` above
+them. We keep those sizes. A reset pin is asynchronous, so a pulse coupled
+onto a reset net at any time clears its flops, and the layout tool's noise
+check already names six reset tree nets that switching neighbours could move
+(the worst by 0.70 of the supply, a level-2 net of the core reset that spans
+2 mm). Smaller drivers would hold those nets less firmly, and the trees hold
+220 cells and 3,491 um2 in all. In functional mode the largest slew on them
+is 0.36 ns at slow.
 Repair may still buffer the short net from the select to the top buffer, so
 the depth from the select to a flop is up to 5 (*Closure hardening*). Before
 the reset trees were built, the reset nets grew to 28 buffers in series in the
 base and 23 in the revision, and in shift mode ``axi_rst_n`` reached its
 flops of the revision 7.85 ns after the pin (*Closure hardening*).
+
+Tie cells
+---------
+
+A tie cell holds an input at a constant level through a transistor instead of
+a direct join to a supply rail. The block ties 2,865 macro inputs: the bit
+masks and ``A_DLY``, ``B_DLY`` high, and the BIST inputs, port A's write
+data and enables and a few write data bits of port B low. Design repair gives
+each of them a tie cell of its own, beside the pin, which in release 1.2 came
+to 2,862 tie cells and 20,771 um2. The RESET_B pins of the 5,858 flops without
+a reset are not among them: they are held high through a tree of inverters
+that timing-driven placement builds from one tie cell. An ``inv_1`` leaf
+(5.44 um2) costs less than a tie cell (7.26 um2), so we keep that tree.
+
+Since release 1.3, neighbouring pins of one level share a tie cell, up to the
+library's fanout limit of eight. The bound on a shared net comes from coupled
+noise. A tie net holds its level only through the tie's output resistance,
+so an aggressor that switches beside it pulls it for a while. Every macro
+input behind a tie is sampled at the macro's clock, and a flip that lands on
+an edge would write a wrong mask bit or start BIST. We bound the net so that
+its neighbours can move it by at most a quarter of the supply, half the way
+to an input's switching point, with both neighbours at minimum spacing
+switching the same way along the whole net. The worst case takes the slow corner:
+
+* output resistance of the tie: 2.5 kohm (``sg13g2_tiehi``) and 1.3 kohm
+  (``sg13g2_tielo``), from the kit's transistor models
+  (``scripts/tie_resistance.sh``, 10 to 20 uA drawn out of the output);
+* Metal2 at minimum spacing: 0.115 fF/um of coupling to each neighbour and
+  0.026 fF/um to ground, from the kit's extraction rules;
+* two pins of 3.5 fF, the smallest macro input;
+* aggressor edges of 0.1 ns, the clock tree's leaf slew at slow, sharper than
+  the data nets'.
+
+A tie of resistance R then sees a peak of (R Cc / t) (1 - exp(-t / (R C)))
+of the supply, where Cc is the coupling, C the net's whole capacitance and t
+the edge. A quarter of the supply is reached at 48 um of wire behind a
+tie-high and 91 um behind a tie-low. The layout holds the half-perimeter of a
+shared tie and its pins to 45 um (tie-high) and 90 um (tie-low). The tie
+nearest the group's centre drives it, and the others are removed. Shared
+ties and their nets are kept from repair, which would split them again. The
+spare pool keeps its own ties (section Late changes).
+
+On the macros' pin edge the tied pins of one data bit lie within 18 um: two
+bit masks high, and five BIST or write-data pins low. A tie-low therefore
+takes a bit and a half, eight pins, and a tie-high the two bit masks that
+stand 3 um apart at the boundary of two bits. In release 1.3 the 2,865 pins
+share 668 tie cells (4,841 um2), and the largest half-perimeter is 44.9 um
+behind a tie-high and 65.0 um behind a tie-low (``flow/tie_and_tree_report.tcl``
+on the placed base, *Area and power recovery* in ``runs/``).
 
 Late changes
 ------------
@@ -865,3 +1001,8 @@ release 1.1: software cannot tell a part of release 1.0, whose commands can
 wait without bound, from one of release 1.1, since both read ID 0x5351_0040
 (*HOPAK-SQT interface*, section AXI4-Lite registers). No other logic changed.
 Both outlines are laid out again from synthesis of the frozen RTL.
+
+Release 1.3 changes no logic and keeps the freeze of release 1.2. One
+comment in the package changed, the one that gives the rule for REVISION,
+because it still said that every release raises the field. Synthesis of the
+new source gives a netlist byte for byte equal to that of release 1.2.
