@@ -735,6 +735,15 @@ repair, which would remove or buffer them. The flops are left free, because
 the clock tree builder stops on a kept sink, so repair may size them up, as
 it did three in the base.
 
+The spare flops take 0.75 mW of the workload's power at typical, because
+their clock runs. A tied-off clock gate for each cluster (``sg13g2_slgcp_1``
+with its gate input on a tie-low and its test enable on ``scan_en``) would
+save about 0.40 mW for 4,564 um2, but in functional mode a gate with both
+enables low leaves its flop unclocked, and that flop's ``SCD`` and the next
+flop's become unconstrained endpoints, which the flow's checks and sign-off's
+fail. The flops therefore stay on the ungated tree (*Area and power
+recovery* in ``runs/``).
+
 Reach and placement
 ~~~~~~~~~~~~~~~~~~~
 

@@ -30,6 +30,8 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Release 1.2`_, first clone        c658b00  12/13 checks    +1.449     0      +0.081     0         0          \-
 `Release 1.2`_, base               d7c8b00  SIGNOFF PASS    +1.449     0      +0.084     0         0          719,375
 `Release 1.2`_, rev                d7c8b00  SIGNOFF PASS    +1.136     0      +0.081     0         0          726,159
+`Area and power recovery`_, base   3158419  FAIL, power     +1.451     0      +0.090     0         0          686,857
+`Area and power recovery`_, rev    3158419  FAIL, power     +1.143     0      +0.090     0         0          686,509
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -46,6 +48,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Release 1.1: release-1.1.rst
 .. _Wire models: wire-models.rst
 .. _Release 1.2: release-1.2.rst
+.. _Area and power recovery: area-power-recovery.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal

@@ -134,9 +134,11 @@ Cells                        Count  From
 ``rebuffer*`` buffers        1,650  global placement's repair on long nets, and setup repair
                                     (which removed 663 and added 359 at placement, removed
                                     207 and added 173 after the tree)
-``fanout*``                  212    design repair, fanout (38 nets)
-``load_slew*``               101    design repair, slew (6 nets) and long wires
-``max_cap*``                 10     design repair, capacitance (14 nets)
+``fanout*``                  212    design repair, fanout (38 nets at placement)
+``load_slew*``               101    design repair, slew (6 nets at placement) and
+                                    long wires
+``max_cap*``                 10     design repair, capacitance (14 nets at
+                                    placement)
 ``remap*`` and others        78     setup repair's rebuilt logic (53 cones)
 ===========================  =====  ======================================================
 
@@ -223,7 +225,9 @@ Tried and not kept
 ~~~~~~~~~~~~~~~~~~
 
 Base layouts of the working tree, judged with ``signoff run --only
-power,slack`` where they routed:
+power,slack`` where they routed. Cell area is the change against the layout
+that each trial started from, which had the shared ties and the clock tree's
+new aim:
 
 ==============================================  =========  =========  =============================================
 Trial                                           Power mW   Cell um2   Outcome
@@ -260,3 +264,81 @@ clocked. The flow's timing found that flop's ``SCD`` and the next flop's
 ``SCD`` unconstrained at once, which stops the flow's checks and sign-off's
 ``constrained`` check, and only an exception on each could hide it. We keep
 the pool as it is, so it needs no new review.
+
+Results
+-------
+
+Both outlines of the working tree at 3158419, each with the whole ``signoff
+run`` (``runs/signoff.csv``); the release run from a clean clone gave the
+same figures (*Release 1.3*). Cells that layout added over the synthesized
+netlist, by kind, cells and um2 (``make added-cells-report``):
+
+=============================  ==================  ==================  ==================  ==================
+Kind                           Base 1.2            Base 1.3            Revision 1.2        Revision 1.3
+=============================  ==================  ==================  ==================  ==================
+tie cells                      2,862 / 20,771      666 / 4,834         2,862 / 20,771      666 / 4,834
+scan enable tree               1,170 / 18,307      1,010 / 5,626       1,170 / 18,307      1,010 / 5,626
+clock tree                     1,321 / 26,911      1,324 / 20,817      1,636 / 22,466      1,382 / 21,261
+macro clock chains             38 / 896            40 / 943            50 / 1,179          54 / 1,274
+hold delay cells               1,513 / 11,883      1,777 / 14,023      2,534 / 19,312      1,077 / 8,535
+port buffers                   1,501 / 20,216      1,501 / 20,592      1,501 / 20,613      1,501 / 20,229
+setup and design repair        3,641 / 25,652      3,684 / 25,868      3,920 / 28,568      4,059 / 29,763
+reset trees                    220 / 3,491         220 / 3,491         220 / 3,491         220 / 3,491
+spare cells and their ties     2,849 / 35,385      2,849 / 35,385      2,849 / 35,379      2,849 / 35,381
+lockup latch, antenna diodes   4 / 47              4 / 47              5 / 52              4 / 47
+all added                      15,119 / 163,559    13,075 / 131,626    16,747 / 170,140    12,822 / 130,441
+=============================  ==================  ==================  ==================  ==================
+
+Sign-off's figures:
+
+=============================  ==========  ==========  ==========  ==========
+Figure                         Base 1.2    Base 1.3    Rev. 1.2    Rev. 1.3
+=============================  ==========  ==========  ==========  ==========
+cell area (um2)                719,375     686,857     726,159     686,509
+goal (um2)                     \-          690,600     \-          697,100
+power, typical (mW)            45.32       44.23       45.22       44.66
+goal (mW)                      \-          43.96       \-          43.86
+setup at slow (ns)             +1.449      +1.451      +1.136      +1.143
+hold, worst corner (ns)        +0.084      +0.090      +0.081      +0.090
+clock latency at slow (ns)     2.084       1.914       1.832       1.909
+clock slew at typical (ps)     68          89          72          94
+utilization                    50.5%       50.1%       53.9%       53.3%
+routed cells                   34,574      32,491      36,223      32,294
+=============================  ==========  ==========  ==========  ==========
+
+Power by group, mW (``flow/power_groups.py``):
+
+=======================  ========  ========  ========  ========
+Group                    Base 1.2  Base 1.3  Rev. 1.2  Rev. 1.3
+=======================  ========  ========  ========  ========
+SRAM macros              17.924    17.924    17.926    17.926
+functional flops         8.569     8.530     8.544     8.520
+pass-through flops       5.466     5.408     5.441     5.422
+clock tree               7.092     6.082     6.789     6.600
+port buffers             4.120     4.082     4.140     4.047
+other logic and buffers  0.967     0.958     0.955     0.947
+spare flops              0.757     0.753     0.757     0.753
+clock gates              0.213     0.212     0.204     0.210
+hold cells               0.210     0.282     0.460     0.231
+total                    45.319    44.232    45.215    44.655
+=======================  ========  ========  ========  ========
+
+Both area goals are met, with 3,743 and 10,591 um2 to spare. The power goals
+are not: the base is 0.27 mW over and the revision 0.80 mW. Nearly all of the
+saving is in the clock tree, and the rest of the power sits in the SRAMs,
+the flops and the pass-through's long wires, which no layout change here
+reached. The two outlines drew different trees from one setting: 6.08 mW in
+the base and 6.60 mW in the revision, with 1,324 and 1,382 cells. Setup
+stays above the 1.1 ns that the spare pool's reach is derived from, in the
+revision by 43 ps.
+
+What went up: the base's hold cells, by 264 cells and 0.07 mW. Its new tree
+clocks the pass-through input registers 0.21 ns after the mean at fast
+(0.14 ns before), so 98 of them took a buffer behind their delay cell, and
+the output ports took 101 more. The revision's fell by 1,457.
+
+Not traced or not checked: why the builder gives the two outlines trees of
+different power from the same setting; the routed scan enable leaf of the
+revision at 1.27 ns of slew, over the tree's own aim and within Liberty's
+2.5 ns (sign-off does not time the net); the six reset tree nets that the
+layout tool's noise check names, which are as in release 1.2.
