@@ -58,8 +58,8 @@ port registers of each clock lie within 0.15 ns of their mean.
 The timing models carry the latency in their clock pins as a minimum and a
 maximum clock tree path. The minimum is the arrival at the early SRAM clock
 pins, not at a register, so a chip tree balanced to the midpoint of the two
-would land about 0.3 ns early at slow. In the 1.2 models of ``clk`` at slow
-the two paths are 1.43 and 2.11 ns in the base and 1.15 and 1.92 ns in the
+would land about 0.3 ns early at slow. In the 1.3 models of ``clk`` at slow
+the two paths are 1.23 and 1.95 ns in the base and 1.28 and 1.97 ns in the
 revision, against the register arrivals above.
 
 The AXI4-Lite master must be clocked by the same ``axi_clk``, or by ``clk``
@@ -210,8 +210,13 @@ hold is repaired with less in hand. For the chip:
 * The clock latency at the port registers moved with the new trees, against
   release 1.2: by -0.15 ns at slow and -0.07 ns at fast in the base, and by
   +0.11 and +0.03 ns in the revision. The chip's tree must be balanced again
-  to the table above, and the timing models' arcs move with it (*Release
-  1.3* in ``runs/`` gives them against sign-off's paths).
+  to the table above. The timing models' arcs move with it: against the 1.2
+  models, the mean setup arc of the base grew by 0.30 ns at slow and its hold
+  and clock-to-output arcs fell by 0.28 and 0.19 ns, and the revision's moved
+  the other way by 0.27, 0.30 and 0.11 ns; at fast the moves are about a third
+  as large. Every port still meets the block's share of its cycle in
+  sign-off's port budgets, and the models lie within 29 ps of sign-off's own
+  paths (*Release 1.3* in ``runs/``).
 * Workload power at typical is 44.23 mW (base) and 44.66 mW (revision),
   against 45.32 and 45.22 mW in release 1.2. The chip's power budget for the
   block can come down by that much, but not by the 3% that this release

@@ -32,6 +32,8 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Release 1.2`_, rev                d7c8b00  SIGNOFF PASS    +1.136     0      +0.081     0         0          726,159
 `Area and power recovery`_, base   3158419  FAIL, power     +1.451     0      +0.090     0         0          686,857
 `Area and power recovery`_, rev    3158419  FAIL, power     +1.143     0      +0.090     0         0          686,509
+`Release 1.3`_, base               06f689c  OPEN, power     +1.451     0      +0.090     0         0          686,857
+`Release 1.3`_, rev                06f689c  OPEN, power     +1.143     0      +0.090     0         0          686,509
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -49,6 +51,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Wire models: wire-models.rst
 .. _Release 1.2: release-1.2.rst
 .. _Area and power recovery: area-power-recovery.rst
+.. _Release 1.3: release-1.3.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
