@@ -104,7 +104,11 @@ EXTRA_DRC
 CI
 --
 
-CI_RESULT
+``bash .ci/run`` on a clean clone of 045ee06, which adds only documents and
+records to the release commit, with an empty ``HOME`` passed all eight
+steps (``8 passed, 0 failed``) in 294 s on 8 cores, beside the two extra DRC
+runs. The function step ran lock, design, bench, coverage, mutants and the
+planted 1.0 entry rule, and CI does not run the goals.
 
 Not run
 -------
