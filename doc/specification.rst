@@ -663,9 +663,10 @@ On the macros' pin edge the tied pins of one data bit lie within 18 um: two
 bit masks high, and five BIST or write-data pins low. A tie-low therefore
 takes a bit and a half, eight pins, and a tie-high the two bit masks that
 stand 3 um apart at the boundary of two bits. In release 1.3 the 2,865 pins
-share 668 tie cells (4,841 um2), and the largest half-perimeter is 44.9 um
-behind a tie-high and 65.0 um behind a tie-low (``flow/tie_and_tree_report.tcl``
-on the placed base, *Area and power recovery* in ``runs/``).
+share 666 tie cells (4,834 um2) in each outline, and the largest
+half-perimeter in the routed base is 44.9 um behind a tie-high and 65.4 um
+behind a tie-low (``make added-cells-report``, *Area and power recovery* in
+``runs/``).
 
 Late changes
 ------------

@@ -29,11 +29,13 @@ placement had buffered out, into one tie for each pin::
 
   logic sg13g2_tiehi 1                        728
   logic sg13g2_tielo 1                       2136
+  logic sg13g2_tielo 2                          1
   sg13g2_tiehi macro A_BM                     352
   sg13g2_tielo macro A_DIN                    352
   sg13g2_tielo macro A_BIST_BM                352
   ...
-  logic tie nets: 2865, span median 34.6 um, largest 891.6 um
+  sg13g2_tielo nets: 2137, half-perimeter median 34.9 um, largest 891.6 um
+  sg13g2_tiehi nets: 728, half-perimeter median 33.3 um, largest 51.5 um
 
 No flop reset is on a tie cell. The ``RESET_B`` pins of the 5,858 flops
 without a reset are held high through a tree of inverters that global
@@ -49,12 +51,13 @@ Scan enable and reset trees
 
 The scan stitch stage built these trees with fixed sizes, split by halves::
 
-  scan_en_tree level 1: 1024 drivers (sg13g2_buf_4 1024), loads 6 to 7 (mean 6.9)
-  scan_en_tree level 2: 128 drivers (sg13g2_buf_8 128), loads 8 to 8 (mean 8.0)
-  scan_en_tree level 3: 16 drivers (sg13g2_buf_8 16), loads 8 to 8 (mean 8.0)
-  scan_en_tree level 4: 2 drivers (sg13g2_buf_8 2), loads 8 to 8 (mean 8.0)
-  core_reset_tree level 1: 128 drivers (sg13g2_buf_4 128), loads 4 to 5 (mean 4.7)
-  host_reset_tree level 1: 64 drivers (sg13g2_buf_4 64), loads 5 to 6 (mean 5.5)
+  scan_en_tree level 1: 1024 drivers (sg13g2_buf_4 1024), loads 6 to 7 (mean 6.9), span up to 2074 um
+  scan_en_tree level 2: 128 drivers (sg13g2_buf_8 128), loads 8 to 8 (mean 8.0), span up to 1628 um
+  scan_en_tree level 3: 16 drivers (sg13g2_buf_8 16), loads 8 to 8 (mean 8.0), span up to 1659 um
+  scan_en_tree level 4: 2 drivers (sg13g2_buf_8 2), loads 8 to 8 (mean 8.0), span up to 2510 um
+  core_reset_tree level 1: 128 drivers (sg13g2_buf_4 128), loads 4 to 5 (mean 4.7), span up to 666 um
+  host_reset_tree level 1: 64 drivers (sg13g2_buf_4 64), loads 5 to 6 (mean 5.5), span up to 1150 um
+  scan_en_tree: largest slew at slow 0.697 ns
 
 Splitting 7,063 loads by halves leaves 1,024 leaves of six or seven, where
 884 of eight would do, and no limit asked for ``buf_4``. ``scan_en`` is
