@@ -99,7 +99,15 @@ models the arcs moved with the clock latency, as the integration notes give.
 Extra DRC rules
 ---------------
 
-EXTRA_DRC
+``make drc-extra`` ran the drc check alone with the kit's extra rules on the
+GDS files of both outlines, on 2 cores each, beside the other runs, from
+02:11. The main and well decks passed their parts within 40 minutes; the
+maximal deck, which runs on one core, had not ended on either outline when
+this record was written (over 150 minutes of CPU each, against about 100
+minutes in release 1.2, when it ran beside fewer jobs). So the extra rules are
+not checked on the 1.3 layouts, and they stay open. The GDS that each run
+checks is the working tree's, which equals the release clone's but for
+header dates.
 
 CI
 --
