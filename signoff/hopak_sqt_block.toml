@@ -16,6 +16,8 @@ sdc = ["sdc/hopak_sqt_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+         "tb/sram_macro_model.sv"]
 
 [[crossing]]
 scheme = "reset"
