@@ -6,7 +6,7 @@ CHECKS_SIM = $(SIMULATOR) sim --threads $(CHECKS_THREADS) --build-threads $(CHEC
 
 CHECK_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 CHECK_SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v
+	tb/sram_macro_model.sv
 
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad
 
