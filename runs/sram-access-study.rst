@@ -1,0 +1,333 @@
+SRAM accesses and write gating
+==============================
+
+Every op of the classify pipeline reads and writes all nine state and counter
+words of its stream, and every frame end reads and writes both byte-count
+words, while in-order traffic changes only a few of them. A metal-only change
+is planned that drops the writes that store the word already there. This
+record counts the accesses of each of the eleven macros in two bench runs of
+release 1.3 (06f689c), prices them with the macro's typical Liberty and works
+out what the change would save. The energies come from the typical Liberty
+alone, so every power figure here is an estimate.
+
+Runs and counting
+-----------------
+
+Sign-off's power figure takes its activity from the bench's workload run,
+because the sign-off configuration has no ``[power]`` table, and over the
+whole run, because none gives a window. Its activity run of the routed
+netlist passed ``+verilator+seed+1`` and ended at 78,485.93 ns, which is
+8,083 cycles of 9.71 ns. We counted the workload with the same seed and the
+mixed run as ``make bench`` runs it, without one. The workload's counts do
+change with the seed.
+
+``scripts/sram_access_count.sv`` is a top around the bench top. It samples the
+pins of every SRAM wrapper at the falling edge, where they hold what the next
+rising edge takes and the macro model still holds the word that a write at
+that edge replaces. A write is same-value when its data equals that word. Each
+read is followed to the stage that uses its value (the classify stage for SEQ,
+FLAGS and the window, the counter stage for the counters, the transport stage
+of the byte pipeline), and a read that no stage uses is given the first of
+these reasons that applies:
+
+==========  ==================================================================
+Reason      The read's value is not used because
+==========  ==================================================================
+forwarded   the select took a newer copy from the write path, or the zero of
+            a clear still in it
+sweep       the op belongs to the initialization sweep
+clear       the op is a CLEAR, whose result the command engine drops
+unchanged   the record leaves this counter word (or BYTES_HI) as it was, so
+            the value only goes back to the macro
+first       the record is its stream's first (seen bit clear), so its SEQ and
+            window words are replaced without being read
+==========  ==================================================================
+
+The harness fails when a read at the pins finds no op at its stage inside the
+window, when the window holds no cycle, or when the SEQ reads differ from the
+known verdicts plus stream commands plus sweep ops. It failed as it should on
+an empty window (``+count_from_ns=1e9``) and on a window cut at 40,000 ns,
+where three ops of every macro were still in the pipeline.
+``scripts/sram_access_power.py`` turns the counts into the tables below. It
+fails on a log without ``SRAM COUNT PASS`` and on a Liberty without a port B
+clock (it was tried with the single-port macro's).
+
+The commands, from the project root, with ``RELEASE`` a clean clone of
+release 1.3 and its build::
+
+    make sram-access-study BENCH_JOBS=3 SRAM_SIGNOFF=RELEASE/build/signoff
+
+which runs::
+
+    make sram-access SRAM_ACCESS_RUN=workload SRAM_ACCESS_ARGS=+verilator+seed+1
+    make sram-access SRAM_ACCESS_RUN=mixed
+    python3 scripts/sram_access_power.py --liberty RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
+      --workload build/sram_access/workload.log --mixed build/sram_access/mixed.log \
+      --signoff RELEASE/build/signoff/hopak_sqt-base RELEASE/build/signoff/hopak_sqt-rev
+
+Cross-checks
+------------
+
+The SEQ macro is read once for every op that reaches the pipeline with a known
+stream. In the workload that is 2,009 verdicts of known streams, 46 stream
+commands and 1,024 sweep ops, 3,079 in all, which is the count at the pins.
+The mixed run gives 3,454 + 223 + 1,024 = 4,701, also the count at the pins.
+
+Sign-off's activity file of the base outline agrees with the workload counts
+exactly. It gives ``A_MEN`` a duty of 0.380923 on every macro, which is 3,079.0
+of 8,083 cycles, and ``B_MEN`` of the byte macros 0.376222, which is 3,041.0
+writes. Its edge rates come to 96 edges of each read enable and 24 of the byte
+write enables in the run, and the toggle rates of the address and write data
+pins of each macro sum to our counts (SEQ, for example, 12,147 address and
+31,947 data toggles). A second workload run gave the same counts line for
+line.
+
+Counts
+------
+
+The workload, 8,083 cycles. Every macro is read 3,079 times, 0.381 a cycle or
+39.23 M reads/s at 103 MHz. The classify macros are written as often and the
+byte macros 3,041 times (38.75 M/s). "Droppable" counts the same-value writes
+of records and READ ops, which the change can drop. Sweep, CLEAR and
+READ_CLEAR writes stay, because the fixes G1 and G2 of the gating review
+(*HOPAK-SQT design review*) OR every gated enable with the clear term. Every
+one of the 1,024 sweep writes is same-value here only because the simulator's
+memories start at zero.
+
+========  ======  ==========  =========  =========  ======  =====  =========  =====
+Macro     Writes  Same-value  Droppable  Forwarded  Sweep   Clear  Unchanged  First
+========  ======  ==========  =========  =========  ======  =====  =========  =====
+SEQ       3,079   1,116       84         262        1,024   4      0          33
+FLAGS     3,079   1,204       172        262        1,024   4      0          0
+WIN0      3,079   2,005       973        262        1,024   4      0          33
+WIN1      3,079   2,209       1,177      262        1,024   4      0          33
+INORDER   3,079   1,116       84         262        1,024   4      0          0
+LOSS      3,079   3,079       2,047      262        1,024   4      1,747      0
+DUP       3,079   3,079       2,047      262        1,024   4      1,747      0
+REORDER   3,079   3,033       2,001      262        1,024   4      1,747      0
+LATE      3,079   3,079       2,047      262        1,024   4      1,747      0
+BYTES_LO  3,041   1,032       0          262        1,024   4      0          0
+BYTES_HI  3,041   3,041       2,009      262        1,024   4      1,747      0
+all       33,793  23,993      12,641     2,882      11,264  44     8,735      99
+========  ======  ==========  =========  =========  ======  =====  =========  =====
+
+The mixed run, 20,815 cycles. The classify macros are read and written 4,701
+times (0.226 a cycle, 23.26 M/s), and the byte macros read 4,655 and written
+4,529 times.
+
+========  ======  ==========  =========  =========  ======  =====  =========  =====
+Macro     Writes  Same-value  Droppable  Forwarded  Sweep   Clear  Unchanged  First
+========  ======  ==========  =========  =========  ======  =====  =========  =====
+SEQ       4,701   1,453       418        609        1,024   45     0          125
+FLAGS     4,701   1,854       819        609        1,024   45     0          0
+WIN0      4,701   1,409       374        609        1,024   45     0          125
+WIN1      4,701   3,652       2,555      609        1,024   45     0          125
+INORDER   4,701   1,453       418        609        1,024   45     234        0
+LOSS      4,701   4,615       3,499      609        1,024   45     2,805      0
+DUP       4,701   4,401       3,332      609        1,024   45     2,664      0
+REORDER   4,701   4,636       3,536      609        1,024   45     2,814      0
+LATE      4,701   4,701       3,580      609        1,024   45     2,856      0
+BYTES_LO  4,529   1,034       0          615        1,024   45     0          0
+BYTES_HI  4,529   4,529       3,408      615        1,024   45     2,813      0
+all       51,367  33,737      21,939     6,711      11,264  495    14,186     375
+========  ======  ==========  =========  =========  ======  =====  =========  =====
+
+The workload's 32 streams get about 63 records each, so most of them end
+before the fill count reaches 64 and before both window words hold only ones.
+That is why
+FLAGS is rewritten unchanged on only 88 of 1,930 in-order records, and the
+window words on about half. On a clean stream past its first 64 records,
+FLAGS and both window words no longer change (we reasoned this from the
+classify rules and did not simulate it).
+
+Energy per access
+-----------------
+
+From ``RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib`` in the PDK, the
+rise power of the clock pins, whose fall power is zero:
+
+=====  =========  ==============================  ===========
+Edge   Pin        When                            Energy (pJ)
+=====  =========  ==============================  ===========
+read   ``A_CLK``  ``A_MEN & !A_WEN & A_REN``      48.2666
+write  ``B_CLK``  ``B_MEN & B_WEN & !B_REN``      58.9183
+idle   both       ``!MEN & !WEN & !REN``          0
+=====  =========  ==============================  ===========
+
+A dropped write therefore saves 58.92 pJ and a dropped read 48.27 pJ. Every
+internal power table of this macro is a scalar, so the clock slew at the macro
+pins (about 0.1 ns at typical) and the load do not change these energies, and
+we did not look the slew up. The other pins cost little: 0.0088 pJ an address
+toggle with MEN high and 0.0103 pJ with it low, 0.083 pJ a data toggle and
+0.046 pJ an enable edge. In the workload they add up to 0.096 mW over all
+eleven macros, and leakage is 0.64 uW a macro.
+
+Sign-off's macro figure
+-----------------------
+
+The per-access energies do not reproduce sign-off's figure. Charged per
+access, the macros' internal power in the workload is 46.29 mW, against
+17.91 mW in sign-off's table of the base outline (17.92 mW with the switching
+of their read data nets and leakage).
+
+The power step reads each pin's toggle rate and duty from the activity run,
+so it cannot know which pins are high together. Its figure for every macro
+equals, to within 0.001%, the Liberty's energies weighted by the product of
+the duties of the pins in each ``when`` condition, as if the pins were
+independent. The wrappers tie ``A_MEN`` and ``A_REN`` to one net and
+``B_MEN`` and ``B_WEN`` to another, so a read edge, which happens on a
+fraction p of the cycles, is charged on p squared of them. The states with
+MEN low and REN or WEN high, which never occur, are charged on p(1 - p).
+For LATE, whose data pins never toggle, each term below is the energy times
+the product times f, with p = 3,079 / 8,083 = 0.38092 and f = 102.99 MHz.
+Sign-off's activity and power table give for it::
+
+    set "::so::activity(u_classify.u_ram_late.u_macro.A_MEN)" {1.22315e+06 0.380923}
+    set "::so::activity(u_classify.u_ram_late.u_macro.B_MEN)" {1.22315e+06 0.380923}
+    u_classify.u_ram_late.u_macro  RM_IHPSG13_2P_1024x32_c2_bm_bist  0.0016265251906588674  0.0  6.37801520042558e-7  0.0016271630302071571
+
+and the terms are:
+
+========================================  ========================  ==========
+Term                                      Product of duties         Power (mW)
+========================================  ========================  ==========
+read, 48.2666 pJ                          p^2 = 0.14510             0.7213
+``!A_MEN & !A_WEN & A_REN``, 0.3622 pJ    p(1 - p) = 0.23582        0.0088
+write, 58.9183 pJ                         p^2                       0.8805
+``!B_MEN & B_WEN & !B_REN``, 0.5298 pJ    p(1 - p)                  0.0129
+address pins and enables                                            0.0031
+sum, as in sign-off's table                                         1.6265
+charged per access                        p                         4.2077
+========================================  ========================  ==========
+
+========  ==========  =================  ==========  =====
+Macro     Sign-off    Product of duties  Per access  Ratio
+========  ==========  =================  ==========  =====
+SEQ       1.6605      1.6605             4.2417      2.55
+FLAGS     1.6318      1.6318             4.2130      2.58
+WIN0      1.6311      1.6311             4.2123      2.58
+WIN1      1.6345      1.6345             4.2157      2.58
+INORDER   1.6319      1.6319             4.2131      2.58
+LOSS      1.6265      1.6265             4.2077      2.59
+DUP       1.6265      1.6265             4.2077      2.59
+REORDER   1.6281      1.6281             4.2093      2.59
+LATE      1.6265      1.6265             4.2077      2.59
+BYTES_LO  1.6106      1.6106             4.1849      2.60
+BYTES_HI  1.6048      1.6048             4.1791      2.60
+all       17.913      17.913             46.292      2.58
+========  ==========  =================  ==========  =====
+
+Internal power in mW, workload. So sign-off's figure charges the macros about
+39% of their Liberty energy in this run, and only 23% in the mixed run
+(p = 0.226), where the per-access figure is 27.40 mW and the product of
+duties 6.41 mW. Charged per access, the block is about 72.6 mW (base) and
+73.0 mW (rev) rather than 44.2 and 44.7 mW. For the chip's power budget the
+per-access figure is the better estimate. Note also that sign-off's figure
+understates the saving of any change that lowers a duty, because it falls
+with the square of the duty.
+
+Savings
+-------
+
+Dropped writes and, as a base-layer option, dropped counter reads, in the
+workload (mW). The last option reads a counter only after the class and the
+forwarding select are known, so it also skips forwarded reads and the reads of
+sweep and CLEAR ops.
+
+========  =======  =========  ============  ===============  ================
+Macro     Dropped  Per        Sign-off's    Unchanged        Counter reads
+          writes   access     figure        counter reads    after the class
+========  =======  =========  ============  ===============  ================
+SEQ       84       0.063      0.048         \-               \-
+FLAGS     172      0.129      0.096         \-               \-
+WIN0      973      0.730      0.471         \-               \-
+WIN1      1,177    0.884      0.547         \-               \-
+INORDER   84       0.063      0.048         0                0.793
+LOSS      2,047    1.537      0.788         1.074            1.868
+DUP       2,047    1.537      0.788         1.074            1.868
+REORDER   2,001    1.502      0.779         1.074            1.868
+LATE      2,047    1.537      0.788         1.074            1.868
+BYTES_LO  0        0          0             \-               \-
+BYTES_HI  2,009    1.508      0.767         \-               \-
+all       12,641   9.489      5.120         4.297            8.264
+========  =======  =========  ============  ===============  ================
+
+In the mixed run the same columns total 21,939 writes, 6.40 mW, 1.96 mW,
+2.72 mW and 4.72 mW. Most of the write saving is in the four counters that
+a record leaves alone and in BYTES_HI, as the gating review expected. The
+sweep and CLEAR reads (1,028 per macro in the workload) could also be gated
+in metal, since the op kind is known at the read, but the sweep runs only after
+a core reset. It takes 1,024 of this short run's 8,083 cycles, so the workload
+overstates anything that touches the sweep.
+
+Both outlines after the change
+------------------------------
+
+Workload, mW, with the droppable writes dropped. "Sign-off's figure" applies
+the product of duties to the new write duty of each macro and keeps the rest
+of each outline's own table. "Per access" replaces the macros' lines of that
+table with the per-access figure.
+
+=======  ==================  ======  ======  ======  ======
+Outline  Charged             Macros  After   Block   After
+=======  ==================  ======  ======  ======  ======
+base     sign-off's figure   17.924  12.804  44.232  39.113
+base     per access          46.304  36.814  72.612  63.122
+rev      sign-off's figure   17.926  12.806  44.655  39.535
+rev      per access          46.305  36.816  73.035  63.545
+=======  ==================  ======  ======  ======  ======
+
+By sign-off's figure both outlines would then be under their power goals of
+43.96 and 43.86 mW. These figures are computed and not a sign-off run, and
+they leave out the gates and nets that the change adds.
+
+The least saving
+----------------
+
+Writes dropped per record, by the record's class, from the mixed run (the BYTES
+words counted over all its frame ends):
+
+==================  =======  ===========  ===========  ==============  ==============
+Class               Records  Dropped (of  Saved per    At 25.60 M      At 59.5 M
+                             11 writes)   record (pJ)  records/s (mW)  records/s (mW)
+==================  =======  ===========  ===========  ==============  ==============
+duplicate           248      9.00         530.3        13.57           31.55
+reordered           44       8.00         471.3        12.07           28.05
+first               138      6.00         353.5        9.05            21.03
+in order            2,943    5.79         341.0        8.73            20.29
+in order with loss  81       5.00         294.6        7.54            17.53
+==================  =======  ===========  ===========  ==============  ==============
+
+The first rate is the workload's and the second the specification's worst case
+of minimum-size frames. A duplicate changes only DUP and BYTES_LO. A first
+frame changes SEQ, FLAGS, WIN0, INORDER and BYTES_LO. A record with a loss
+changes SEQ, both window words, INORDER, LOSS and BYTES_LO, and leaves FLAGS
+alone once the fill count has reached 64. So the workload of all losses saves
+least: five writes a record, 294.6 pJ, or 7.5 mW at the workload's rate and
+17.5 mW at line rate. Only while a stream's fill count still grows (its first
+32 records at most) is FLAGS written too, which leaves four. The losses must
+also come at varying gaps within the window, because a constant gap makes
+the window pattern repeat, so both window words are then written unchanged,
+and a gap of 64 or more leaves the window at one bit. Any record leaves at
+least three counters and BYTES_HI (but for a carry) unchanged.
+
+Not checked
+-----------
+
+- Every energy is the typical Liberty's. No other corner, and no measurement
+  of the macro, was used.
+- The saving assumes enables that drop exactly the same-value writes. Enables
+  built from the class (counters), a carry (BYTES_HI) and a change of any
+  field (FLAGS) drop that set. A window enable that is set on every record
+  that moves the window would drop fewer.
+- The cells, nets and split enables that the change adds were not costed, and
+  the figures after the change come from arithmetic, not from a sign-off run.
+- The steady in-order case and the least-saving workloads were worked from the
+  classify rules and the mixed run's records by class (44 to 2,943 records
+  each), not run as whole workloads, and sign-off's figure for them was not
+  worked out.
+- The counter-read option needs a later read, a valid bit per word in the
+  forwarding copies and a new forwarding depth. Neither its timing nor its
+  latency was looked at.
+- Power-up contents of the macros were not simulated. The sweep's writes are
+  same-value here only because the model starts at zero.
