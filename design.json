@@ -57,19 +57,22 @@
     ],
     "inc": [],
     "data": [],
+    "defines": {
+      "HOPAK_EXPECTED_REVISION": "2"
+    },
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=signature",
       "+test=classify",
-      "+test=forwarding",
+      "+test=forwarding +byte_preload_ns=20000 +byte_preload_first=960 +byte_preload_count=16 +byte_preload_value=00000003ffffff00",
       "+test=commands",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=errored",
       "+test=overflow",
-      "+test=registers",
+      "+test=registers +verilator+rand+reset+2",
       "+test=mixed"
     ],
     "timescale": "1ns/1ps"
