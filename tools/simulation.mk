@@ -13,9 +13,10 @@ bench-four-state:
 
 bench-four-state-one:
 	@mkdir -p $(POPPY_BUILD)
-	@printf '%s\n' +define+FUNCTIONAL --timescale 1ns/1ps $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(POPPY_BUILD)/files.f
-	@start=$$(date +%s.%N); \
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_DEFINES) --timescale 1ns/1ps $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(POPPY_BUILD)/files.f
+	@plusargs=$$($(call bench_plusargs,$(RUN))) || { echo "$(RUN): no run of that name in design.json"; exit 1; }; \
+	start=$$(date +%s.%N); \
 	poppy sim -f $(POPPY_BUILD)/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) --cache $(POPPY_BUILD)/cache \
-	  +test=$(RUN) +period_ns=$(BENCH_PERIOD_NS) > $(POPPY_BUILD)/$(RUN).log 2>&1; \
+	  $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(POPPY_BUILD)/$(RUN).log 2>&1; \
 	echo "$$(date +%s.%N) $$start" | awk '{ printf "%.1f\n", $$1 - $$2 }' > $(POPPY_BUILD)/$(RUN).log.seconds
 	$(call bench_verdict,$(POPPY_BUILD)/$(RUN).log,$(RUN) in Poppy)
