@@ -621,8 +621,10 @@ in release 1.3, so it had no new review.
      - Stated at the pins: the clear falls at a given edge after the COMMAND
        write is taken, and each counter's event at a given edge after its
        beat, with the window in which the order is free.
-     - No bench case: the locked bench clears the statistics only with no
-       traffic.
+     - Registers run: events of every register counted at W+1 to W+7 and
+       drops of every port at W+4 and W+5 under traffic, and a
+       CLEAR_STATISTICS behind a held command after an AXI reset, whose one
+       clear edge must fall in its free window.
    * - R47
      - The reset section decided a frame's tracking "before TRACKING is
        set", an internal event; a frame whose first beat is sampled at the
@@ -631,5 +633,88 @@ in release 1.3, so it had no new review.
      - Stated at the pins: tracking starts at edge 1,025 after the first
        edge that samples ``rst_n`` high, and STATUS reads TRACKING 1 from the
        read whose address follows it.
-     - The bench treats frames up to the edge after it reads TRACKING as
-       optional, so it does not check the exact edge.
+     - Core reset run: 16 frames whose first beats fall at edges 1,021 to
+       1,029, with their verdicts, counters and bytes, and every STATUS read
+       checked against its address edge.
+
+Review of gating SRAM accesses
+------------------------------
+
+Every tracked record reads and writes all eleven words of its stream, while
+most records change only a few of them. Before a change that writes a word
+only when it changes, the idea was reviewed against the classify pipeline,
+the counter stage, the command engine and the initialization sweep. The five
+faults below are mistakes that such a change invites. The bench was extended
+to catch each, and each fault's patch in ``tests/cases/`` is a sign-off fault
+that the bench must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - CLEAR, READ_CLEAR and the sweep carry sequence 0 and apply their zero
+       only at the write data. A CLEAR of a stream whose E is 1000 is classed
+       LATE, so an enable built from the class zeroes the LATE word alone.
+       Forwarding hides this for four cycles, and a READ or a record five or
+       more cycles later sees the old words.
+     - high
+     - Every gated enable is ORed with the clear term of its stage.
+     - Classify run, full streams cleared: every counter and the byte count
+       nonzero with sequence 0 in each of the four classes, then CLEAR and
+       READ, READ_CLEAR and READ, and the next record FIRST. Faults
+       ``gate_host_clear`` and ``gate_read_clear``.
+   * - G2
+     - The sweep op is classed against whatever the macros hold: state left
+       by a core reset in mid-traffic, power-up contents or writes made while
+       shifting. The simulator's memory model starts at zero, so power-up
+       contents were never seen.
+     - high
+     - The sweep counts as a clear for every enable (G1).
+     - Core reset run, full streams in all four classes reset in mid-traffic
+       and read as zero; registers run, started from random registers and
+       memories and reading 25 streams after TRACKING. Fault ``gate_sweep``.
+       The simulator puts the same random word at every address of a memory,
+       so the random start does not vary the contents between streams.
+   * - G3
+     - The counters are written a stage after the state words, while the
+       registered class lines up with the state write. By the counter write
+       it holds the next op's class. Sparse traffic passes, because the class
+       register holds in idle cycles.
+     - high
+     - The counter enables take the class of the counter stage, which the
+       verdict register's class field lines up with.
+     - Forwarding run: one record a cycle whose class changes every cycle, on
+       one stream and on two to four streams, with every counter checked.
+       Fault ``gate_next_class``.
+   * - G4
+     - A cheap term such as "in order and fill below 64" skips the write that
+       takes the fill to 64. On one stream, sequences 0 to 9, then 100, then
+       200: the last record reads a fill of 10 and counts 72 losses instead
+       of 126.
+     - medium
+     - FLAGS is written whenever any of its fields changes.
+     - Classify run, that sequence with the records six cycles apart,
+       checked at the loss counter and the fill. Fault
+       ``gate_flags_fill_limit``.
+   * - G5
+     - No existing net says that the low byte word carried. A term built from
+       the count read from the macro misses the carry of a forwarded count,
+       and a clear that skips the high word leaves the old one.
+     - medium
+     - A new register holds the carry of the count that the stage selected,
+       ORed with the clear; in metal a spare flop.
+     - Forwarding run: byte counts preloaded near 2^32 through the memory
+       model, frame ends of one stream from four ports one to four cycles
+       apart with the carry on the first to the fourth, then READ_CLEAR and
+       READ. Fault ``gate_bytes_high_carry``.
+
+The counter words are also covered one by one: the faults
+``gate_in_order_word``, ``gate_duplicate_word``, ``gate_reordered_word``,
+``gate_late_word`` and ``gate_loss_word`` each drop one word's write on the
+records that change it, and the bench fails on each.
