@@ -854,6 +854,555 @@ kind: it rebuilt the load of two op registers and the pointers of eight
 FIFOs, which is a change of a datapath rather than a fix. A change of that
 size is made with new cells and base layers, as release 1.1 was.
 
+Write gating of the SRAM words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In both routed 1.3 layouts every op of a known stream writes its state and
+counter words back through port B, whether a word changed or not. This change
+writes a word only when the op changes it or zeroes it. It is made in the
+metal layers of both layouts from spare cells of the pool. The same change
+raises the ID REVISION field from 2 to 3 in metal, and the RTL takes the
+same logic, so that the changed netlists can be proved equal to it. Reads
+stay as they are.
+
+The eleven macros take 17.9 mW of sign-off's power figure in both outlines,
+and most of their writes store the word that is already there. In the
+workload run that sign-off takes its activity from, 12,641 of 33,793 writes
+are of that kind and come from records and reads, so the change can drop
+them. The writes of the sweep and the clears stay (*SRAM accesses and write
+gating* in ``runs/``). The macro's typical Liberty charges 58.92 pJ for a
+write, 48.27 pJ for a read and nothing for an idle edge, so the dropped
+writes are worth 9.49 mW in that run. The least saving is a workload of
+losses at changing gaps: five of eleven writes a record, 7.5 mW at the
+workload's record rate.
+
+Sign-off's power step knows each macro pin's duty but not which pins are
+high together, and it weights each ``when`` state of the Liberty by the
+product of its pins' duties. The wrapper joins ``A_MEN`` with ``A_REN`` and
+``B_MEN`` with ``B_WEN``, so an access made on a fraction p of the cycles is
+charged on p squared of them. In the workload p is 0.38, and sign-off's
+17.9 mW for the macros is 46.3 mW when each access is charged once; the block
+is then about 72.6 mW (base) and 73.0 mW (rev), not 44.2 and 44.7 mW. By
+sign-off's method the change takes 5.12 mW off each outline (to 39.1 and
+39.5 mW), and by the access count 9.49 mW (to 63.1 and 63.5 mW). Both are
+estimates from the typical Liberty that leave out the added gates. Tying
+``A_REN`` and ``B_WEN`` high, with ``A_MEN`` and ``B_MEN`` alone as the
+enables, would let sign-off charge each access once; the Liberty charges
+0.36 and 0.53 pJ for an idle edge with those pins high.
+
+In in-order traffic a record then writes SEQ, FLAGS, WIN0, WIN1, INORDER and
+LOSS and skips DUP, REORDER and LATE, and its frame end writes BYTES_LO
+alone. That is 7 of the 11 writes of a record and its frame end. BYTES_HI is
+written once a stream's byte count crosses a multiple of 2^32, and on clears.
+
+The figures below come from ``make gating-study`` on each outline of the
+release 1.3 build, with the parasitics of its sign-off run. The distances
+are Manhattan, from cell centre to cell centre, or to the centre of a macro
+pin. A value written ``a / b`` is ``base`` / ``rev``.
+
+Why only the writes
+^^^^^^^^^^^^^^^^^^^
+
+No op's class is known before its reads start. The classify macros (SEQ,
+FLAGS, WIN0, WIN1) sample their read address at E3 straight from the op
+register, the counter macros at E4 from ``stage3_op``, and the class is
+registered at E6 (``stage6_class``). A read that is skipped leaves the
+capture register at the macro with whatever the read port then shows, at
+best the last word it read, which belongs to another stream. When no older op of the stream is in flight, the
+forwarding select takes that word as the stream's state. The op is then
+classified against it, and its result goes into the update register and its
+copies, from where it is forwarded to the next ops of the stream and
+written back.
+
+Conditions
+^^^^^^^^^^
+
+A clear, a read-and-clear and the initialization sweep keep the old state in
+their result register and apply the zero at the write port, so every
+condition is ORed with the clear term of its stage (*HOPAK-SQT design
+review*, G1 and G2). The state words are written at E7, and the class that
+lines up with them is ``stage6_class``. The counters are written at E8, when
+``stage6_class`` already holds the next op's class, so their condition takes
+the class field of the verdict register, which is loaded from
+``stage6_class`` one stage later (G3). The verdict register loads on records
+alone, so the counter conditions also need ``verdict_valid``.
+
+==========  ===================================  ==================================================
+Word        Written when                         Write enable
+==========  ===================================  ==================================================
+SEQ, FLAGS  a first or in-order record, a clear  ``update_valid && (update_clear || stage6_record
+                                                 && stage6_class inside {FIRST, IN_ORDER})``
+WIN0, WIN1  a first, in-order or reordered       the same with ``{FIRST, IN_ORDER, REORDERED}``
+            record, a clear
+INORDER     a first or in-order record, a clear  ``prior_valid && prior_clear || prior_valid &&
+                                                 verdict_valid && class inside {FIRST, IN_ORDER}``
+LOSS        an in-order record, a clear          the same with ``class == IN_ORDER``
+DUP         a duplicate, a clear                 the same with ``class == DUPLICATE``
+REORDER     a reordered record, a clear          the same with ``class == REORDERED``
+LATE        a late record, a clear               the same with ``class == LATE``
+BYTES_LO    every record, a clear                ``count_write``, unchanged
+BYTES_HI    a carry out of the low word,         ``count_write && !(count_bytes[31] || high_kept)``
+            a clear
+==========  ===================================  ==================================================
+
+``class`` is ``verdict_data[47:45]``. A few points need care:
+
+* FLAGS is written on every record that moves E, which includes the step that
+  takes the fill count to 64 (G4). A cheaper term such as "in order and fill
+  below 64" skips that step.
+* A duplicate finds its bit already set and a late record lies outside the
+  window, so neither changes WIN0 or WIN1.
+* LOSS moves on some in-order records only. The exact term is the OR of the
+  64 leaving bits and the 31-bit gap count, registered at E7, which is about a
+  dozen gates and a flop at the counter stage. That is a change of the base
+  layers, so the metal change writes LOSS on every in-order record.
+* BYTES_LO changes on every record, since a counted frame carries at least
+  the 10-byte signature, and reads already skip it (``count_write`` is low for
+  ``OP_READ``).
+* A frame length is under 2^16, so the low byte word carried exactly when its
+  old bit 31 was 1 and its new bit 31 is 0. The old bit is the forwarded
+  count ``stored_bytes[31]`` of E5 to E6, which no register holds at the
+  write (G5). A new register, ``high_kept``, takes ``!(stored_bytes[31] ||
+  transport_op.kind[2] || transport_op.kind[1])`` at E6, so it is 1 when the
+  op is a record or a read whose old bit 31 was 0. Keeping the old bit,
+  rather than the carry itself, leaves the adder's bit 31, which ends the
+  byte loop, without new gates.
+
+Nets of the routed netlists
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The logic of both outlines has the same names, since the revision is built
+from the base's scan netlist. Only the repair buffers differ.
+
+=================  ===========================================================  ==============  ==============
+Signal             Routed pin                                                   base (x, y)     rev (x, y)
+=================  ===========================================================  ==============  ==============
+update_valid       ``u_classify.u_classify_stage.history_valid[0]``             1663.0, 1302.2  1725.4, 1264.4
+update_clear       ``u_classify.u_classify_stage.g_history[0].g_update.clear``  1673.5, 1298.4  1711.4, 1256.8
+stage6_class[2:0]  ``u_classify.stage6_class[0]`` to ``[2]``                    1760 to 1790,   1812 to 1827,
+                                                                                1253 to 1276    1230 to 1242
+stage6_record      ``_18000_/X``, AND2 of ``stage6_valid`` and                  1569.8, 1287.1  1735.0, 1302.2
+                   the kind decode
+prior_valid        ``u_classify.u_classify_stage.history_valid[1]``             1667.3, 1313.5  1719.1, 1279.5
+prior_clear        ``u_classify.u_classify_stage.g_history[1].g_copy.clear``    1524.7, 1294.7  1575.6, 1256.8
+verdict_valid      ``u_classify.verdict_valid``                                 1567.9, 1332.5  1640.9, 1306.0
+verdict class      ``u_classify.verdict_data[45]`` to ``[47]``                  1565 to 1594,   1597 to 1646,
+                                                                                1363 to 1382    1351 to 1355
+count_write        ``u_bytes.count_write``                                      1021.2, 387.4   1018.3, 383.7
+count_bytes[31]    ``u_bytes.count_bytes[31]``                                  1418.2, 376.1   1396.1, 376.1
+stored_bytes[31]   ``_21877_/Y``, NAND3 of the forwarding terms                 1404.7, 361.0   1387.4, 368.6
+record or read     ``_21685_/Y``, NOR2 of ``u_bytes.transport_op[27]``          1458.7, 485.7   1454.4, 459.3
+                   and ``[28]``
+=================  ===========================================================  ==============  ==============
+
+A register's instance is its RTL name with ``$_DFF_P_`` added, or
+``$_DFF_PP0_`` where it has a reset. ``stored_bytes[31]`` is found as the net
+on the D pin of ``u_bytes.result_bytes[31]``, which the host result takes
+from it.
+
+B_MEN and B_WEN of each macro lie on one net and move together. Each enable
+register reaches its macros through a tree of repair buffers, and some
+leaves are shared, so the gating splits them at the macro: each macro's pin
+pair moves to an AND2 of its own, whose other input is the leaf that drove
+it.
+
+=========  ====================  ===============================  ===============================  ==================
+Word       Enable register       Leaf driver, base                Leaf driver, rev                 Leaf shared with
+=========  ====================  ===============================  ===============================  ==================
+SEQ        ``update_valid``      ``load_slew11511`` (buf_4)       ``rebuffer3275`` (inv_4)         other loads
+FLAGS      ``update_valid``      ``rebuffer3275`` (inv_8)         ``rebuffer4888`` (buf_4)         WIN1
+WIN0       ``update_valid``      ``rebuffer3276`` (inv_8)         ``rebuffer3272`` (inv_1)         other loads / none
+WIN1       ``update_valid``      ``rebuffer3275`` (inv_8)         ``rebuffer4888`` (buf_4)         FLAGS
+INORDER    ``prior_valid``       ``rebuffer5834`` (buf_2)         ``rebuffer2482`` (buf_4)         LOSS
+LOSS       ``prior_valid``       ``rebuffer5834`` (buf_2)         ``rebuffer2482`` (buf_4)         INORDER
+DUP        ``prior_valid``       ``rebuffer3283`` (inv_2)         ``rebuffer2481`` (inv_2)         none
+REORDER    ``prior_valid``       ``load_slew10752`` (buf_2)       ``rebuffer3280`` (inv_16)        LATE
+LATE       ``prior_valid``       ``load_slew10752`` (buf_2)       ``rebuffer3280`` (inv_16)        REORDER
+BYTES_HI   ``count_write``       ``rebuffer3205`` (inv_1)         ``rebuffer5519`` (inv_4)         none
+=========  ====================  ===============================  ===============================  ==================
+
+Where a macro has a branch of its own that carries the register's value
+uninverted, the AND2 drives the input of the branch's first cell instead,
+and the branch carries the gated enable to the pins. That is the case for
+BYTES_HI in both outlines (``rebuffer3204/A`` and ``rebuffer5518/A``, beside
+``count_write``) and for WIN0 in ``rev`` (``rebuffer3273/A``).
+
+Gates and spares
+^^^^^^^^^^^^^^^^
+
+Each condition is built once, in the complete cluster whose largest
+distance to the condition's sources is smallest, and drives the AND2 of each
+of its words through that cluster's buffer. The AND2 is taken from the
+complete cluster nearest the macro's pins, or the branch input above. The
+functions are written with ``c2 c1 c0`` for the class bits.
+
+=====================  ==================================================  ===============================
+Condition              Cells (output, function)                            Cluster, base / rev
+=====================  ==================================================  ===============================
+first or in order      NOR2 (c2, c1), A21OI (stage6_record, that,          ``spare_classify_36`` (1644,
+                       update_clear), INV, BUF_4                           1255) / ``spare_classify_46``
+                                                                           (1796, 1230)
+window moves           INV (c1), NOR2 (that, c0), NOR2 (c2, that),         ``spare_classify_46`` (1772,
+                       A21OI (stage6_record, that, update_clear), INV,     1266) / ``spare_classify_36``
+                       BUF_4                                               (1680, 1209)
+in order (INORDER)     NOR2 (c2, c1), A21OI (verdict_valid, that,          ``spare_classify_145`` (1578,
+                       prior_clear), INV, BUF_4                            1331) / same (1629, 1307)
+loss                   NOR2 (c2, c1), INV, NOR2 (that, c0), A21OI          ``spare_classify_17`` (1508,
+                       (verdict_valid, that, prior_clear), INV, BUF_4      1384) / ``spare_classify_134``
+                                                                           (1477, 1383)
+duplicate              NOR2 (c2, c0), AND2 (that, c1), A21OI, INV, BUF_4   ``spare_classify_25`` (1514,
+                                                                           1256) / same (1547, 1190)
+reordered              NAND2 (c1, c0), NOR2 (that, c2), A21OI, INV, BUF_4  ``spare_classify_28`` (1649,
+                                                                           1382) / ``spare_classify_131``
+                                                                           (1449, 1382)
+late                   NOR2 (c1, c0), AND2 (that, c2), A21OI, INV, BUF_4   ``spare_classify_12`` (1378,
+                                                                           1382) / ``spare_classify_28``
+                                                                           (1764, 1384)
+carry (BYTES_HI)       INV (``_21685_/Y``), NOR2 (stored_bytes[31], that)  ``spare_search0_18`` (1517,
+                       into the flop's D, flop, NOR2 (count_bytes[31],     350) / same (1523, 330)
+                       Q), BUF_4
+=====================  ==================================================  ===============================
+
+========  ===================================  ===================================
+Word      AND2, base                           AND2, rev
+========  ===================================  ===================================
+SEQ       ``spare_classify_49`` (1893, 1382)   ``spare_classify_49`` (1914, 1366)
+FLAGS     ``spare_classify_84`` (2689, 1374)   ``spare_classify_78`` (2544, 1382)
+WIN0      ``spare_classify_137`` (1118, 1382)  ``spare_classify_137`` (1206, 1385)
+WIN1      ``spare_classify_85`` (2685, 1272)   ``spare_classify_85`` (2730, 1272)
+INORDER   ``spare_classify_99`` (3320, 1385)   ``spare_classify_91`` (3375, 1382)
+LOSS      ``spare_classify_103`` (3407, 1272)  ``spare_classify_96`` (3460, 1268)
+DUP       ``spare_classify_139`` (1125, 1276)  ``spare_classify_136`` (1013, 1268)
+REORDER   ``spare_classify_83`` (355, 1276)    ``spare_classify_125`` (377, 1272)
+LATE      ``spare_classify_118`` (474, 1378)   ``spare_classify_83`` (474, 1291)
+BYTES_HI  ``spare_bytes_135`` (999, 350)       ``spare_bytes_135`` (1010, 338)
+========  ===================================  ===================================
+
+The change takes 50 spare cells in each outline: 12 AND2, 11 NOR2, 10
+inverters, 8 BUF_4, 7 A21OI, 1 NAND2 and 1 flop. ``make gating-study``
+writes every cell with its position (``plan.json``). A patch names each cell
+by passing it as its own ``near`` to ``take_spare``, which then returns that
+cell.
+
+Distances
+^^^^^^^^^
+
+The reach of the pool is 200 um (*Reach and placement*). The source leg is
+the longest from a source register or gate to the condition's cells, the
+condition leg runs from the condition's buffer to the word's AND2, and the
+valid and enable legs run from the old sink point of the enable to the AND2
+and back.
+
+=========  ===============  ===============  ===============  ===============
+Word       Source leg (um)  Condition leg    Valid leg (um)   Enable leg (um)
+                            (um)
+=========  ===============  ===============  ===============  ===============
+SEQ        166 / 130        378 / 253        55 / 53          56 / 54
+FLAGS      166 / 130        1166 / 898       95 / 129         97 / 131
+WIN0       228 / 179        777 / 655        75 / 55          76 / 55
+WIN1       228 / 179        908 / 1120       74 / 43          75 / 45
+INORDER    95 / 109         1790 / 1823      74 / 49          75 / 50
+LOSS       110 / 235        2003 / 2089      77 / 44          78 / 46
+DUP        190 / 262        417 / 616        94 / 91          95 / 92
+REORDER    222 / 274        1386 / 1185      49 / 66          50 / 68
+LATE       242 / 321        907 / 1380       83 / 169         84 / 170
+BYTES_HI   186 / 187        527 / 527        66 / 74          66 / 74
+=========  ===============  ===============  ===============  ===============
+
+Every condition leg and some source legs lie beyond the reach. The macros
+stand along the channel, up to 1.9 mm from its centre, and the registers that
+decide their writes sit at the centre.
+
+The verdict registers do not sit by the north pins in the routed layouts.
+They stand at the foot of the verdict gap, 566 to 612 um from their pins in
+``base`` and 496 to 586 um in ``rev``, and output buffers at the pins carry
+the long nets.
+
+================  ==========================  ==============================================
+Register          Nearest complete cluster    Distance to B_MEN (um), INORDER, LOSS, DUP,
+                  (um)                        REORDER, LATE
+================  ==========================  ==============================================
+verdict_data[45]  52 / 81                     1820, 2016, 652, 1378, 1183 /
+                                              1829, 1972, 644, 1369, 1227
+verdict_data[46]  60 / 76                     1838, 2026, 635, 1360, 1173 /
+                                              1831, 1966, 641, 1367, 1232
+verdict_data[47]  48 / 60                     1825, 1983, 648, 1373, 1216 /
+                                              1784, 1919, 689, 1414, 1280
+verdict_valid     12 / 12                     1881, 1978, 592, 1317, 1220 /
+                                              1834, 1879, 638, 1363, 1320
+================  ==========================  ==============================================
+
+The nearest complete cluster is ``spare_classify_145`` in both outlines.
+
+Timing
+^^^^^^
+
+The routed timing is OpenSTA's, on the routed DEF, the sign-off run's SPEF
+of each corner and ``sdc/hopak_sqt_func.sdc``. It reproduces the sign-off's
+worst slack at both corners (setup +1.45 and +1.14 ns at slow, hold +0.09 ns
+at fast for ``base`` and ``rev``). The new paths are estimated from it.
+
+* Each new leg is a wire of the flow's own model on Metal2 and Metal3, 0.515
+  ohm/um and 0.1406 fF/um, with its Elmore delay and slew.
+* Each spare gate takes its Liberty delay and slew at the load and input
+  slew that the estimate gives, the worse edge and arc for setup and the
+  better for hold, with the 5% derate of the SDC.
+* An old driver that gets a new leg is slowed by the difference of its
+  Liberty delay at the old and the new load.
+* The macro's setup and hold are taken again at the new slew, and the new
+  paths get no credit for a clock path shared with the old one.
+
+The arrival of each source at its routed pin, in ns:
+
+================  ===========  ===========  ===========  ===========
+Source            Late, slow   Early, slow  Late, fast   Early, fast
+================  ===========  ===========  ===========  ===========
+update_valid      2.35 / 2.94  2.12 / 2.60  1.00 / 1.16  0.90 / 1.03
+update_clear      2.66 / 2.62  2.38 / 2.34  1.07 / 1.08  0.96 / 0.97
+stage6_class      2.67 / 2.62  2.30 / 2.30  1.07 / 1.08  0.93 / 0.95
+stage6_record     4.10 / 4.45  2.68 / 2.69  1.56 / 1.72  1.09 / 1.07
+prior_valid       3.16 / 2.83  2.75 / 2.52  1.25 / 1.13  1.09 / 1.01
+prior_clear       2.39 / 2.43  2.15 / 2.19  0.98 / 1.02  0.88 / 0.92
+verdict_valid     2.81 / 2.54  2.49 / 2.29  1.15 / 1.03  1.02 / 0.93
+verdict class     2.84 / 2.56  2.45 / 2.27  1.12 / 1.06  0.97 / 0.95
+count_write       2.43 / 2.48  2.19 / 2.24  1.04 / 1.04  0.94 / 0.94
+count_bytes[31]   2.49 / 2.40  2.25 / 2.17  1.05 / 1.04  0.95 / 0.94
+stored_bytes[31]  4.98 / 4.72  2.62 / 2.56  2.01 / 1.88  1.10 / 1.06
+record or read    3.01 / 3.51  2.46 / 2.65  1.25 / 1.35  1.05 / 1.05
+================  ===========  ===========  ===========  ===========
+
+The required times at each macro's enable, in ns, the worse of B_MEN and
+B_WEN:
+
+=========  =============  =============  =============  =============
+Macro      Setup, slow    Hold, slow     Setup, fast    Hold, fast
+=========  =============  =============  =============  =============
+SEQ        10.28 / 10.24  1.74 / 1.74    9.75 / 9.76    0.76 / 0.79
+FLAGS      10.17 / 10.39  1.68 / 1.74    9.73 / 9.84    0.78 / 0.78
+WIN0       10.23 / 10.31  1.68 / 1.75    9.73 / 9.78    0.75 / 0.78
+WIN1       10.15 / 10.41  1.66 / 1.76    9.73 / 9.84    0.77 / 0.78
+INORDER    10.18 / 10.25  1.59 / 1.72    9.76 / 9.75    0.73 / 0.74
+LOSS       10.18 / 10.26  1.58 / 1.72    9.76 / 9.75    0.73 / 0.74
+DUP        10.27 / 10.21  1.60 / 1.64    9.72 / 9.75    0.73 / 0.76
+REORDER    10.40 / 10.21  1.77 / 1.72    9.77 / 9.72    0.78 / 0.77
+LATE       10.34 / 10.22  1.70 / 1.72    9.75 / 9.72    0.76 / 0.77
+BYTES_HI   10.24 / 10.13  1.70 / 1.63    9.79 / 9.73    0.82 / 0.77
+=========  =============  =============  =============  =============
+
+The estimated slack of each gated enable, in ns, with the routed slack of
+today's enable in the last two columns:
+
+=========  ===========  ===========  ===========  ===========  =============  =============
+Word       Setup, slow  Hold, slow   Setup, fast  Hold, fast   Today, setup   Today, hold
+                                                               slow           fast
+=========  ===========  ===========  ===========  ===========  =============  =============
+SEQ        4.71 / 4.51  1.46 / 1.35  7.60 / 7.53  0.53 / 0.47  6.86 / 6.88    0.49 / 0.40
+FLAGS      4.46 / 4.40  1.68 / 1.52  7.48 / 7.47  0.61 / 0.58  6.07 / 5.64    0.68 / 0.74
+WIN0       4.60 / 4.11  1.01 / 1.42  7.54 / 7.39  0.37 / 0.44  7.37 / 7.07    0.30 / 0.37
+WIN1       4.52 / 4.54  1.65 / 1.40  7.52 / 7.52  0.58 / 0.55  6.05 / 5.67    0.68 / 0.74
+INORDER    4.13 / 4.88  1.81 / 1.87  7.50 / 7.73  0.75 / 0.84  4.53 / 5.19    1.02 / 0.89
+LOSS       4.12 / 4.90  1.88 / 1.95  7.50 / 7.59  0.80 / 0.90  4.53 / 5.19    1.03 / 0.89
+DUP        4.99 / 5.53  1.39 / 1.55  7.72 / 7.85  0.52 / 0.59  5.52 / 6.06    0.85 / 0.67
+REORDER    5.02 / 5.58  1.42 / 1.63  7.73 / 7.79  0.58 / 0.68  5.37 / 6.07    0.90 / 0.69
+LATE       4.87 / 5.22  1.44 / 1.93  7.66 / 7.64  0.56 / 0.81  5.31 / 6.07    0.92 / 0.69
+BYTES_HI   5.98 / 6.04  1.40 / 1.46  8.08 / 8.06  0.43 / 0.46  6.90 / 6.86    0.37 / 0.39
+=========  ===========  ===========  ===========  ===========  =============  =============
+
+The D input of the carry flop has +5.34 / +5.47 ns of setup slack at slow
+and +0.33 / +0.36 ns of hold at fast. The slowest new pin sees a slew of
+1.33 / 1.46 ns at slow (the A21OI inputs on ``verdict_valid`` in ``base``,
+the carry cluster's inverter behind ``_21685_`` in ``rev``), within
+Liberty's 2.5 ns, and no new or loaded driver exceeds its load limit. The
+enables reach the macros with a slew of 0.35 ns at most, against the
+macro's limit of 0.595 ns.
+
+A condition's buffer and 1.8 mm of leg cost about 0.6 ns at slow. The reach
+of 200 um was set for a fix in a path with 1.1 ns to spare, and these
+enables keep 4.1 ns or more, so the long legs fit. Every path through an old
+driver that gets a new leg slows by the new load. The largest effects at
+slow are 0.53 / 0.71 ns on ``prior_clear`` (worst setup slack through it
+from +2.75 to +2.22 / from +3.24 to +2.52 ns), 0.39 to 0.66 ns on the
+verdict registers (down to +3.39 / +3.37 ns, their output paths included)
+and 0.21 / 0.27 ns on ``stored_bytes[31]`` in the byte loop (from +3.37 to
++3.16 / from +3.29 to +3.01 ns).
+
+RTL
+^^^
+
+The RTL takes the same logic, written so that each term matches the metal
+gates exactly. In ``hopak_classify_pipeline.sv`` the declaration and
+assignment of ``stage6_record`` move up to the op stages, since the state
+enables use it, and the state macros take:
+
+.. code-block:: systemverilog
+
+   // A state word is written when a record moves it or a clear zeroes it. The class register
+   // lines up with the update register.
+   logic state_moves;
+   logic window_moves;
+   logic state_write;
+   logic window_write;
+
+   assign state_moves = stage6_record && stage6_class inside {CLASS_FIRST, CLASS_IN_ORDER};
+   assign window_moves = stage6_record && stage6_class inside {CLASS_FIRST, CLASS_IN_ORDER, CLASS_REORDERED};
+   assign state_write = update_valid && (update_clear || state_moves);
+   assign window_write = update_valid && (update_clear || window_moves);
+
+``u_ram_seq`` and ``u_ram_flags`` take ``.write_enable (state_write)`` and
+``u_ram_window`` takes ``.write_enable (window_write)``. After
+``counter_write_data``:
+
+.. code-block:: systemverilog
+
+   // A counter word is written when its counter moves or a clear zeroes it. The verdict register
+   // holds the class of the op whose counters are written, one stage after stage6_class. The loss
+   // word is written on every in-order record, whether or not anything was lost.
+   logic [2:0] counted_class;
+   logic       counter_clear;
+   logic       in_order_write;
+   logic       loss_write;
+   logic       duplicate_write;
+   logic       reordered_write;
+   logic       late_write;
+
+   assign counted_class = verdict_data[47:45];
+   assign counter_clear = prior_valid && prior_clear;
+   assign in_order_write = counter_clear || prior_valid && verdict_valid && counted_class inside {CLASS_FIRST, CLASS_IN_ORDER};
+   assign loss_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_IN_ORDER;
+   assign duplicate_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_DUPLICATE;
+   assign reordered_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_REORDERED;
+   assign late_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_LATE;
+
+and each counter macro takes its own enable in place of ``prior_valid``. In
+``hopak_byte_pipeline.sv``, ``high_write`` is declared with the other
+signals, ``u_ram_bytes_high`` takes ``.write_enable (high_write)``, and
+before ``pending_bytes[0]``:
+
+.. code-block:: systemverilog
+
+   // The high word changes only when the low word carries or the op zeroes the count. A length
+   // is under 2^16, so the low word carried exactly when its bit 31 went from 1 to 0. The register
+   // holds 1 when the old bit 31 was 0 and the op is a record or a read, and has no reset, since
+   // count_write is low after a reset.
+   logic high_kept;
+
+   always_ff @(posedge clk) begin
+     high_kept <= !(stored_bytes[31] || transport_op.kind[2] || transport_op.kind[1]);
+   end
+
+   assign high_write = count_write && !(count_bytes[31] || high_kept);
+
+In ``hopak_pkg.sv``, ``REVISION`` becomes ``8'd3``. The bench takes the
+revision it expects from the bench's ``HOPAK_EXPECTED_REVISION`` setting in
+``design.json``, which the change raises to 3 with the package. A bench
+built without the setting fails every run.
+
+Carry flop
+^^^^^^^^^^
+
+``high_kept`` is the clk flop of ``spare_search0_18``
+(``spare_search0_18_sdfrbpq_1_0``, at (1528, 346) / (1536, 327)), in both
+outlines. It hangs on the ungated ``clk`` tree, nine buffers from the port
+with no clock gate, as ``high_kept``'s ``always_ff @(posedge clk)`` needs.
+Its RESET_B stays on the cluster's tie-high, so the flop has no reset. Its
+output is only used ANDed with ``count_write``, which is reset, and the edge
+that first raises ``count_write`` also loads the flop from the same op.
+
+The flop is number 157 of the chain from ``scan_in[3]``, after
+``g_port[0].u_frame_end_fifo.g_entry[2].stored[2]``, and its Q drives the
+next flop's SCD through a hold buffer. The change rewires D alone, and Q
+keeps its chain net and gains the NOR2 as a second load. In shift, SCE
+selects SCD, so the chains keep their length and order, and ``make
+scan-shift`` needs no new input: the base's stitch log gives the same
+lengths, and the netlist holds the same number of scan flops.
+``join_spare`` in ``flow/eco.tcl`` connects every output of a spare to a new
+net, which on a flop would take Q off its chain. The patch must therefore
+move the flop's D from its tie-low net with the tie net's keep mark lifted
+for the move, as ``join_spare`` does for gate inputs, and take Q's own net
+as the NOR2's input. The scan patterns are run again after the change, as
+after any fix.
+
+ID revision
+^^^^^^^^^^^
+
+REVISION 2 to 3 changes bit 0 of the field, which is bit 8 of ID, from 0 to
+1. Bit 0 is ``u_host.g_revision[0].u_bit``. Its tie-low ``u_low`` drives net
+``_04356_`` into ``_18338_/A1`` (an A221OI of the read data multiplexer),
+and its tie-high ``u_high`` drives net ``_14781_``, which has no load. The
+names are the same in both outlines. The metal move joins ``_18338_/A1`` to
+``_14781_`` and leaves ``u_low`` without a load. ``scripts/check_revision.py``
+reads each bit from whichever of its two cells has loads and compares the
+field with ``REVISION`` in the package. On copies of both routed netlists
+with this move it reads 0x03 and passes against ``8'd3``, and fails on bit 0
+against the unchanged package.
+
+The placement did not keep the two cells of a bit together. The unused
+cell of every bit lies 460 to 640 um from the used one, and ``u_high`` of bit
+0 lies 643 / 552 um from its new load. By the model of *Tie cells* with one
+load pin of 3.5 fF, a tie net reaches a quarter of the supply at 48 um of
+wire behind a tie-high and at about 90 um behind a tie-low.
+
+=============================================  ===============  ==============  ===================
+Wiring of bit 0                                Tie net (um)     Peak coupled,   check_revision
+                                                                of VDD
+=============================================  ===============  ==============  ===================
+``_18338_/A1`` on ``_14781_`` (tie-high)       643 / 552        0.78 / 0.77     reads 0x03
+``spare_classify_52_buf_4_0`` on ``_14781_``,  177 / 91         0.57 / 0.41     reads 0x03
+driving ``_18338_/A1``
+nearest spare inverter on ``_04356_``          55 / 105         0.16 / 0.29     reads bit 0 as 0,
+(tie-low), driving ``_18338_/A1``                                               fails
+=============================================  ===============  ==============  ===================
+
+The inverter (``spare_host_35_inv_1_0`` / ``spare_host_24_inv_1_0``) keeps
+the tie net within the bound in ``base`` and 15 um over it in ``rev``, and
+check_revision would have to read the field through a gate to accept it.
+Of the two wirings that the check accepts, the buffered one has the shorter
+tie net, and neither meets the bound. A coupled pulse on the field's net can
+give a wrong bit 8 only when it meets the edge at which a read of ID is
+registered. Which wiring the change takes, or whether check_revision learns
+to follow a gate, must be settled before the patch is written.
+
+Checks of the recipe
+^^^^^^^^^^^^^^^^^^^^
+
+``make gating-study`` also writes a copy of each routed netlist with the
+planned cells wired in and the revision bit moved (``final_gated.v``). On
+those copies:
+
+=======================================================  ===================================
+Check                                                    Result, base / rev
+=======================================================  ===================================
+equivalence check, changed RTL against the copy           equivalent / equivalent
+equivalence check, release RTL with ``REVISION = 8'd3``   base: not equivalent, as it must be
+equivalence check, counters on ``stage6_class`` (G3)      base: no proof (exit 2), a failure
+scan shift (``make scan-shift``), eight chains            pass / pass
+``check_revision.py`` against ``REVISION = 8'd3``         0x03, pass / pass
+bench, changed RTL with ``REVISION = 2``, twelve runs     all pass
+bench, counters on ``stage6_class`` (G3)                  11 of 12 runs fail
+bench, no clear term on the counters (G1)                 6 of 12 runs fail
+bench, BYTES_HI never written                             forwarding and registers fail
+=======================================================  ===================================
+
+The bench rows are the extended bench (*Bench for write gating* in ``runs/``),
+except the G3 and G1 rows, which were run on the bench of release 1.3; the
+extended bench also fails on each of the eleven gating faults of
+``tests/cases/``. With the bench of release 1.3, BYTES_HI never written
+passed every run, since no byte count came near 2^32.
+
+Not covered by this study
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routes were not laid. Whether the channel takes about 10 mm of new
+condition wire per outline without a change of the base layers is known
+only once the ECO stage routes it with ``ECO_METAL_ONLY=1``, and the slack
+figures above are estimates until the sign-off runs on that layout. The
+change also has to be followed through the project's own checks.
+``make check-spares`` fails on a taken spare, since its inputs leave their
+ties and its output is joined, so the check must learn which cells the
+change took. The revision's ``[frozen]`` logic check against the base's
+scan netlist no longer holds, and the change needs a sign-off
+configuration of its own. The saving in power was not measured.
+
 Budgets
 -------
 

@@ -2,7 +2,7 @@
 
 CHECKS_DIR ?= $(BUILD)/checks
 
-.PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad
+.PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad gating-study
 
 # spare pool
 # A metal-only fix must find a complete cluster within 200 um of every register.
@@ -74,3 +74,35 @@ check-revision-bad:
 	@grep -q '^FAIL bit 1: reads [01] from u_' $(REVISION_BAD_DIR)/check.log \
 		|| { echo "the revision check failed, but not on bit 1"; exit 1; }
 	@echo "the revision check failed on bit 1, as expected"
+
+# write gating study
+# Plans the metal-only write gating of the SRAM words on a routed outline, times the nets it
+# touches on the sign-off run's parasitics and estimates the new paths' slack. The revision
+# takes the base's spare report, since it holds the same clusters.
+GATING_LAYOUT_DIR ?= $(LAYOUT_DIR)
+GATING_SIGNOFF_DIR ?= $(BUILD)/signoff/hopak_sqt-$(LAYOUT_VARIANT)
+GATING_SPARES ?= $(BUILD)/layout/base/spares.rpt
+GATING_DIR ?= $(BUILD)/gating/$(LAYOUT_VARIANT)
+GATING_THREADS ?= 4
+GATING_TIMING_ENV = GATING_DEF=$(GATING_LAYOUT_DIR)/final.def GATING_PINS=$(GATING_DIR)/pins.txt \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) LAYOUT_SDC=$(LAYOUT_SDC) \
+	EXTRACTION_RULES=$(EXTRACTION_RULES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=flow
+
+gating-study:
+	mkdir -p $(GATING_DIR)
+	set -o pipefail; openroad -python -no_splash scripts/measure_gating_distances.py -- --def $(GATING_LAYOUT_DIR)/final.def \
+		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --spares $(GATING_SPARES) \
+		--outline $(LAYOUT_VARIANT) --out $(GATING_DIR) | tee $(GATING_DIR)/distances.log
+	$(GATING_TIMING_ENV) GATING_CORNER=slow GATING_OUT=$(GATING_DIR)/timing_slow.tsv \
+		GATING_SPEF=$(GATING_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM_LIB_SLOW) \
+		openroad -no_splash -threads $(GATING_THREADS) -exit scripts/report_gating_timing.tcl > $(GATING_DIR)/timing_slow.log 2>&1
+	$(GATING_TIMING_ENV) GATING_CORNER=fast GATING_OUT=$(GATING_DIR)/timing_fast.tsv \
+		GATING_SPEF=$(GATING_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef CELL_LIB=$(CELL_LIB_FAST) SRAM_LIB=$(SRAM_LIB_FAST) \
+		openroad -no_splash -threads $(GATING_THREADS) -exit scripts/report_gating_timing.tcl > $(GATING_DIR)/timing_fast.log 2>&1
+	set -o pipefail; python3 scripts/estimate_gating_slack.py --plan $(GATING_DIR)/plan.json \
+		--timing slow=$(GATING_DIR)/timing_slow.tsv --timing fast=$(GATING_DIR)/timing_fast.tsv \
+		--liberty slow=$(CELL_LIB_SLOW) --liberty slow=$(SRAM_LIB_SLOW) \
+		--liberty fast=$(CELL_LIB_FAST) --liberty fast=$(SRAM_LIB_FAST) \
+		--out $(GATING_DIR)/slack.json | tee $(GATING_DIR)/slack.log
+	python3 scripts/apply_gating_plan.py $(GATING_DIR)/plan.json $(GATING_LAYOUT_DIR)/final.v \
+		$(GATING_DIR)/final_gated.v --revision-load _18338_/A1
