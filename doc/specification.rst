@@ -609,8 +609,13 @@ them. We keep those sizes. A reset pin is asynchronous, so a pulse coupled
 onto a reset net at any time clears its flops, and the layout tool's noise
 check already names six reset tree nets that switching neighbours could move
 (the worst by 0.70 of the supply, a level-2 net of the core reset that spans
-2 mm). Smaller drivers would hold those nets less firmly, and the trees hold
-220 cells and 3,491 um2 in all. In functional mode the largest slew on them
+2 mm). Simulated with their neighbours on the routed layouts of release 1.3,
+the twelve nets that it names in the two outlines dip by 0.19 of the supply
+at most at a reset pin, where a flop needs 0.52 to clear, so none of them can
+clear a flop (*Reset tree noise* in ``runs/``). The check takes every
+neighbour at minimum spacing along the whole net with sharp edges, which few
+of these wires have. Smaller drivers would hold those nets less firmly, and
+the trees hold 220 cells and 3,491 um2 in all. In functional mode the largest slew on them
 is 0.36 ns at slow.
 Repair may still buffer the short net from the select to the top buffer, so
 the depth from the select to a flop is up to 5 (*Closure hardening*). Before
