@@ -1494,7 +1494,7 @@ The self-checking testbench and its reference model are written from
 *HOPAK-SQT interface* alone, independently of the RTL. The bench has twelve
 runs: ``workload``, ``latency``, ``signature``, ``classify``, ``forwarding``,
 ``commands``, ``core_reset``, ``axi_reset``, ``errored``, ``overflow``,
-``registers`` and ``mixed``. Together they take about 7 s in Verilator. The
+``registers`` and ``mixed``. Together they take about 8.5 s in Verilator. The
 workload run prints ``FIGURE records_per_cycle`` over a saturated window, and
 the latency run, which has no contention, prints
 ``FIGURE verdict_latency_cycles``. Every run prints
@@ -1504,10 +1504,23 @@ which sign-off holds to the bound of 41. Coverage and mutants come from the func
 sign-off that CI runs, and the scan shift flush is one of the project's own
 checks in CI.
 
+The SRAMs are simulated with the kit's core model under a wrapper of our own
+(``tb/sram_macro_model.sv``), which every simulation uses, sign-off's too. It
+can set the byte count of chosen streams at a given time, so that the
+forwarding run reaches a carry into the high byte word, which traffic cannot
+reach within the bench's time. The registers run starts from random registers and
+memories, and the bench checks that the start was random. The expected ID
+revision is the bench's ``HOPAK_EXPECTED_REVISION`` setting in
+``design.json``, which a release sets with the package's ``REVISION``. Twelve
+planted faults must each fail the bench: the command entry rule of release
+1.0, and eleven ways of dropping an SRAM write that a write-gating change
+could get wrong (*Bench for write gating* in ``runs/``).
+
 ==================================  =====================================
 Check                               Result
 ==================================  =====================================
 bench, twelve runs                  all pass
+planted faults                      12 of 12 caught
 line coverage                       100% (509 of 509)
 branch coverage                     99.5% (183 of 184)
 mutants caught, all                 26 of 30

@@ -34,6 +34,10 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Area and power recovery`_, rev    3158419  FAIL, power     +1.143     0      +0.090     0         0          686,509
 `Release 1.3`_, base               06f689c  OPEN, power     +1.451     0      +0.090     0         0          686,857
 `Release 1.3`_, rev                06f689c  OPEN, power     +1.143     0      +0.090     0         0          686,509
+`Release 1.3`_, extra DRC          06f689c  drc alone       \-         \-     \-         \-        0 and 0    \-
+`SRAM accesses`_                   f834557  study           \-         \-     \-         \-        \-         \-
+`Bench for write gating`_          632351a  function        \-         \-     \-         \-        \-         \-
+`Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -52,6 +56,9 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Release 1.2: release-1.2.rst
 .. _Area and power recovery: area-power-recovery.rst
 .. _Release 1.3: release-1.3.rst
+.. _SRAM accesses: sram-access-study.rst
+.. _Bench for write gating: bench-for-gating.rst
+.. _Reset tree noise: reset-noise.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
@@ -59,6 +66,8 @@ clocks. The routed run's timing, hold and DRC come from the sign-off command
 on the final database, with its own extraction.
 
 The testbench, coverage and mutant figures are in `Testbench, coverage and
-mutants <verification.rst>`_. ``signoff.csv`` is written by ``signoff run
+mutants <verification.rst>`_, and those of the bench extended for write
+gating in `Bench for write gating`_. The two studies change no layout: they
+count and time the routed layouts of release 1.3. ``signoff.csv`` is written by ``signoff run
 --record`` and holds the main figures of the last whole sign-off, which later
 runs are compared with.
