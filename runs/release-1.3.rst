@@ -101,13 +101,30 @@ Extra DRC rules
 
 ``make drc-extra`` ran the drc check alone with the kit's extra rules on the
 GDS files of both outlines, on 2 cores each, beside the other runs, from
-02:11. The main and well decks passed their parts within 40 minutes; the
+02:11. The main and well decks passed their parts within 40 minutes. The
 maximal deck, which runs on one core, had not ended on either outline when
-this record was written (over 150 minutes of CPU each, against about 100
-minutes in release 1.2, when it ran beside fewer jobs). So the extra rules are
-not checked on the 1.3 layouts, and they stay open. The GDS that each run
-checks is the working tree's, which equals the release clone's but for
-header dates.
+the release was made (over 150 minutes of CPU each), so the release went out
+with the extra rules unchecked.
+
+They were run to the end after the release, in the release clone itself, so
+that the GDS checked is the release run's own, ``build/layout/*/final.gds``
+in the clone of 06f689c, with these sha256 digests::
+
+    4cea7ab0a95f5b0b5bb2a6218bef9710c5843bd691b96f9d0e304d87281b8624  base
+    75b6a143def11cea05a2aeeaa8fd77d0e754ecaa995a709c577e747eeb86da0a  rev
+
+Each outline had 5 cores (``SIGNOFF_CORES=5``), and the two ran side
+by side from 05:45. With 5 cores sign-off ran the extra rules in six parts, and
+the two parts that take longest ran for 6,536 and 7,555 s (base) and 7,092
+and 6,676 s (rev) on one core each. Both outlines pass, with no marker on
+any of the 862 rules::
+
+    PASS  drc          3 of 3 items passed, 8059 s      (hopak_sqt-base)
+    PASS  drc          3 of 3 items passed, 7569 s      (hopak_sqt-rev)
+
+The check held each GDS to its database first: no shape of the database was
+missing from the GDS and no cell differed. Release 1.2 took 7,187 s and
+7,285 s on 4 cores. Density was not checked, as before.
 
 CI
 --
