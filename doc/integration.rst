@@ -155,20 +155,33 @@ rows. We sign off static IR drop within 3% of 1.2 V (36 mV) on each rail,
 measured from the TopMetal1 pins. The drop of the chip grid up to those pins
 adds to ours, so the chip must keep its own share outside that budget.
 
+Release 1.3, from its release run:
+
 =======  ===========  ===========  ====================
 Outline  VDD drop     VSS drop     Power, workload
 =======  ===========  ===========  ====================
-base     0.226%       0.091%       49.8 mW
-rev      0.410%       0.196%       49.9 mW
+base     0.141%       0.130%       44.23 mW
+rev      0.275%       0.127%       44.66 mW
 =======  ===========  ===========  ====================
 
 If the chip holds the total drop to the cells at 3%, its own grid may drop
-up to 2.77% at the pins of ``base`` and 2.59% at those of ``rev``.
+up to 2.85% at the pins of ``base`` and 2.72% at those of ``rev``.
 
 The activity for power analysis comes from the bench workload run with all
 four ports at full load. Sign-off computes power and drop at the typical
 corner, and the SRAM's power comes from the kit's Liberty model of the macro,
 so both figures are estimates for the chip's power budget.
+
+These power figures are low for the SRAMs. Sign-off weights each state of the
+macro's Liberty by the product of its pins' duties, as if the pins were
+independent, while the block joins each port's enables, so a read or write
+made on a fraction p of the cycles is charged on p squared of them. Charged
+once per access, the eleven macros draw 46.3 mW in the workload instead of
+17.9 mW, and the block about 72.6 mW (base) and 73.0 mW (rev), at typical
+and from the Liberty alone (*SRAM accesses and write gating* in ``runs/``).
+Budget the block's supply at those figures. The drop was computed at
+sign-off's power. Scaled by the same ratio, as a rough estimate, it stays under 0.5% on each
+rail.
 
 Scan
 ----
