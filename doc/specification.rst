@@ -1371,8 +1371,11 @@ Checks of the recipe
 ^^^^^^^^^^^^^^^^^^^^
 
 ``make gating-study`` also writes a copy of each routed netlist with the
-planned cells wired in and the revision bit moved (``final_gated.v``). On
-those copies:
+planned cells wired in and the revision bit moved (``final_gated.v``). The
+checks below ran in a copy of the project whose RTL holds the statements
+above: ``make equiv`` with ``NETLIST`` set to the copy, ``make scan-shift``
+with ``SCAN_NETLIST`` set to it, ``scripts/check_revision.py`` on it, and
+``make bench``. On those copies:
 
 =======================================================  ===================================
 Check                                                    Result, base / rev
