@@ -1367,6 +1367,14 @@ give a wrong bit 8 only when it meets the edge at which a read of ID is
 registered. Which wiring the change takes, or whether check_revision learns
 to follow a gate, must be settled before the patch is written.
 
+Other tie-high cells lie near ``_18338_`` as well (cell centres, Manhattan,
+from the final DEF of each outline): the tie-high of ID bit 1
+(``u_host.g_revision[1].u_bit.u_high``) at 59.8 / 11.9 um, and the pool's
+``spare_host_35_tie_high`` at 60.5 / 106.4 um. In the revision, a join to the
+tie-high net of bit 1 would stay near the bound, but check_revision reads
+each bit from its own two cells, so it would need to read the field from the
+multiplexer's inputs instead.
+
 Checks of the recipe
 ^^^^^^^^^^^^^^^^^^^^
 
