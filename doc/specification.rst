@@ -886,10 +886,15 @@ high together, and it weights each ``when`` state of the Liberty by the
 product of its pins' duties. The wrapper joins ``A_MEN`` with ``A_REN`` and
 ``B_MEN`` with ``B_WEN``, so an access made on a fraction p of the cycles is
 charged on p squared of them. In the workload p is 0.38, and sign-off's
-17.9 mW for the macros is 46.3 mW when each access is charged once; the block
-is then about 72.6 mW (base) and 73.0 mW (rev), not 44.2 and 44.7 mW. By
+17.9 mW for the macros is 46.3 mW when each access is charged once, and the
+block is then about 72.6 mW (base) and 73.0 mW (rev), not 44.2 and 44.7 mW. By
 sign-off's method the change takes 5.12 mW off each outline (to 39.1 and
-39.5 mW), and by the access count 9.49 mW (to 63.1 and 63.5 mW). Both are
+39.5 mW), and by the access count 9.49 mW (to 63.1 and 63.5 mW), if every
+unchanged write is dropped. The recipe below writes LOSS on every in-order
+record and the window words on every record that can move the window, so it
+drops 8,549 of the 12,641 and takes 3.37 mW by sign-off's method (to 40.9 and
+41.3 mW) and 6.42 mW by the access count (to 66.2 and 66.6 mW). The RTL of the
+recipe, counted in the same run, gave those writes exactly. All are
 estimates from the typical Liberty that leave out the added gates. Tying
 ``A_REN`` and ``B_WEN`` high, with ``A_MEN`` and ``B_MEN`` alone as the
 enables, would let sign-off charge each access once; the Liberty charges

@@ -281,6 +281,56 @@ By sign-off's figure both outlines would then be under their power goals of
 43.96 and 43.86 mW. These figures are computed and not a sign-off run, and
 they leave out the gates and nets that the change adds.
 
+The recipe's enables
+--------------------
+
+The metal recipe (*HOPAK-SQT specification*, section Write gating of the SRAM
+words) does not drop every unchanged write. It writes LOSS on every in-order
+record, FLAGS and SEQ on every first and in-order record, and the window
+words on every record that can move the window, since exact terms for those
+would need base layers. ``scripts/sram_access_power.py`` counts the writes
+that its enables keep from each op's class in the counts above, and fails if
+they come to fewer than the writes that change a word. The same workload run
+on the RTL of the recipe, with the counting harness, gave exactly these
+writes per macro (25,244 in all).
+
+========  ======  ========  ======  ==================  ====================
+Macro     Writes  Changing  Recipe  Saving, per access  Saving, sign-off's
+                                    (mW)                method (mW)
+========  ======  ========  ======  ==================  ====================
+SEQ       3,079   2,995     2,995   0.063               0.048
+FLAGS     3,079   2,907     2,995   0.063               0.048
+WIN0      3,079   2,106     3,041   0.029               0.022
+WIN1      3,079   1,902     3,041   0.029               0.022
+INORDER   3,079   2,995     2,995   0.063               0.048
+LOSS      3,079   1,032     2,962   0.088               0.066
+DUP       3,079   1,032     1,032   1.537               0.788
+REORDER   3,079   1,078     1,078   1.502               0.779
+LATE      3,079   1,032     1,032   1.537               0.788
+BYTES_LO  3,041   3,041     3,041   0               0
+BYTES_HI  3,041   1,032     1,032   1.508               0.767
+all       33,793  21,152    25,244  6.418               3.374
+========  ======  ========  ======  ==================  ====================
+
+The recipe thus saves 6.42 mW per access in the workload, two thirds of the
+9.49 mW that exact enables would, and 3.37 mW by sign-off's method. Most of
+the difference is LOSS (1.45 mW per access) and the window words (1.56 mW),
+whose exact terms are base-layer changes. In the mixed run it saves 4.79 and
+1.49 mW.
+
+=======  ==================  ======  ======  ======  ======
+Outline  Charged             Macros  After   Block   After
+=======  ==================  ======  ======  ======  ======
+base     sign-off's figure   17.924  14.550  44.232  40.858
+base     per access          46.304  39.886  72.612  66.194
+rev      sign-off's figure   17.926  14.552  44.655  41.281
+rev      per access          46.305  39.888  73.035  66.617
+=======  ==================  ======  ======  ======  ======
+
+By sign-off's figure both outlines would still fall under their power goals
+of 43.96 and 43.86 mW, by 3.1 and 2.6 mW, before the cost of the added gates
+and wires.
+
 The least saving
 ----------------
 
@@ -316,10 +366,8 @@ Not checked
 
 - Every energy is the typical Liberty's. No other corner, and no measurement
   of the macro, was used.
-- The saving assumes enables that drop exactly the same-value writes. Enables
-  built from the class (counters), a carry (BYTES_HI) and a change of any
-  field (FLAGS) drop that set. A window enable that is set on every record
-  that moves the window would drop fewer.
+- The first savings assume enables that drop exactly the same-value writes.
+  The recipe's own enables drop fewer, as its section above gives.
 - The cells, nets and split enables that the change adds were not costed, and
   the figures after the change come from arithmetic, not from a sign-off run.
 - The steady in-order case and the least-saving workloads were worked from the

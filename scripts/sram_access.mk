@@ -7,10 +7,10 @@ SRAM_ACCESS_LOG ?= $(SRAM_ACCESS_BUILD)/$(SRAM_ACCESS_RUN).log
 
 .PHONY: sram-access sram-access-study
 
-$(SRAM_ACCESS_BINARY): $(RTL_FILES) $(BENCH_FILES) scripts/sram_access_count.sv scripts/sram_access.mk
+$(SRAM_ACCESS_BINARY): $(RTL_FILES) $(BENCH_FILES) tb/sram_macro_model.sv design.json scripts/sram_access_count.sv scripts/sram_access.mk
 	@mkdir -p $(SRAM_ACCESS_BUILD)
 	verilator --binary --timing -j $(BENCH_JOBS) --top-module sram_access_count --timescale 1ns/1ps \
-	  +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --no-sched-zero-delay \
+	  +define+FUNCTIONAL $(BENCH_DEFINES) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --no-sched-zero-delay \
 	  -Mdir $(SRAM_ACCESS_BUILD)/verilator $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) scripts/sram_access_count.sv \
 	  > $(SRAM_ACCESS_BUILD)/build.log 2>&1 || { tail -n 30 $(SRAM_ACCESS_BUILD)/build.log; exit 1; }
 

@@ -144,6 +144,38 @@ def dropped_writes(macro):
     return sum(same for source, (writes, same) in macro["sources"].items() if source not in FORCED_SOURCES)
 
 
+# The write enables of the metal recipe (specification, Write gating of the SRAM words): a word is
+# written on the clears and on the record classes that can change it. BYTES_LO keeps every write,
+# and BYTES_HI is written on the clears and on a carry, which is every frame end that changed it.
+IN_ORDER_SOURCES = {"in_order", "in_order_loss"}
+RECIPE_SOURCES = {
+    "SEQ": {"first"} | IN_ORDER_SOURCES,
+    "FLAGS": {"first"} | IN_ORDER_SOURCES,
+    "WIN0": {"first", "reordered"} | IN_ORDER_SOURCES,
+    "WIN1": {"first", "reordered"} | IN_ORDER_SOURCES,
+    "INORDER": {"first"} | IN_ORDER_SOURCES,
+    "LOSS": IN_ORDER_SOURCES,
+    "DUP": {"duplicate"},
+    "REORDER": {"reordered"},
+    "LATE": {"late"},
+}
+
+
+def recipe_writes(name, macro):
+    sources = macro["sources"]
+    if name == "BYTES_LO":
+        kept = macro["writes"]
+    elif name == "BYTES_HI":
+        kept = sum(writes if source in FORCED_SOURCES else writes - same
+                   for source, (writes, same) in sources.items())
+    else:
+        kept = sum(writes for source, (writes, same) in sources.items()
+                   if source in FORCED_SOURCES or source in RECIPE_SOURCES[name])
+    if kept < macro["writes"] - dropped_writes(macro):
+        fail(f"{name}: the recipe keeps {kept} writes, fewer than the {macro['writes'] - dropped_writes(macro)} that change the word")
+    return kept
+
+
 def unused_reads(macro):
     return sum(macro[f"unused_{reason}"] for reason in ("sweep", "clear", "forwarded", "unchanged", "first"))
 
@@ -329,6 +361,40 @@ def main():
         rows.append([outline, "per access", f"{access_before:.3f}", f"{access_after:.3f}",
                      f"{rest + access_before:.3f}", f"{rest + access_after:.3f}"])
     print_table("Macro and block power, workload, before and after the write gating (mW)",
+                ["outline", "charged", "macros", "macros after", "block", "block after"], rows)
+
+    # the recipe's own enables, which keep some unchanged writes
+    for label, run in runs.items():
+        rows = []
+        sums = [0, 0, 0.0, 0.0]
+        for name, macro in run["macros"].items():
+            kept = recipe_writes(name, macro)
+            access_saving = access_power(groups, run, macro) - access_power(groups, run, macro, kept)
+            weighted_saving = weighted_power(groups, run, macro) - weighted_power(groups, run, macro, kept)
+            values = [macro["writes"] - dropped_writes(macro), kept, access_saving, weighted_saving]
+            sums = [total + value for total, value in zip(sums, values)]
+            rows.append([name, macro["writes"], values[0], kept, f"{access_saving:.3f}", f"{weighted_saving:.3f}"])
+        rows.append(["all", sum(macro["writes"] for macro in run["macros"].values()), sums[0], sums[1],
+                     f"{sums[2]:.3f}", f"{sums[3]:.3f}"])
+        print_table(f"Writes kept by the recipe's enables, {label} (saving in mW)",
+                    ["macro", "writes", "changing", "recipe", "saving, per access", "saving, duty product"], rows)
+
+    run = runs["workload"]
+    rows = []
+    for outline, signoff in outlines.items():
+        kept = {name: recipe_writes(name, macro) for name, macro in run["macros"].items()}
+        weighted_saving = sum(weighted_power(groups, run, macro) - weighted_power(groups, run, macro, kept[name])
+                              for name, macro in run["macros"].items())
+        other = sum(value["switching"] + value["leakage"] for value in signoff["macros"].values())
+        access_before = sum(access_power(groups, run, macro) for macro in run["macros"].values()) + other
+        access_after = sum(access_power(groups, run, macro, kept[name])
+                           for name, macro in run["macros"].items()) + other
+        rest = signoff["block"] - signoff["macro"]
+        rows.append([outline, "sign-off method", f"{signoff['macro']:.3f}", f"{signoff['macro'] - weighted_saving:.3f}",
+                     f"{signoff['block']:.3f}", f"{signoff['block'] - weighted_saving:.3f}"])
+        rows.append([outline, "per access", f"{access_before:.3f}", f"{access_after:.3f}",
+                     f"{rest + access_before:.3f}", f"{rest + access_after:.3f}"])
+    print_table("Macro and block power, workload, before and after the recipe's enables (mW)",
                 ["outline", "charged", "macros", "macros after", "block", "block after"], rows)
 
     # least saving: writes dropped per record, from the mixed run's classes
