@@ -56,7 +56,7 @@ bench: R of the interface                   the address edge of the first STATUS
 bench: CLEAR_STATISTICS in the model        the model clears at W+4, or at one edge of the window W+4 to R-3
                                             that fits all 13 registers; without traffic the result is the
                                             same as before
-bench: full streams and the clear helpers   every word of a stream nonzero, sequence 0 in each of the four
+bench: full streams and the clear checks    every word of a stream nonzero, sequence 0 in each of the four
                                             classes, then CLEAR and READ, READ_CLEAR and READ (G1)
 classify run: ``clear_full_streams``        G1; the record after the clear must be FIRST
 classify run: ``fill_limit_loss``           sequences 0 to 9, 100, 200 six cycles apart on one stream: LOSS
