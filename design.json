@@ -58,7 +58,7 @@
     "inc": [],
     "data": [],
     "defines": {
-      "HOPAK_EXPECTED_REVISION": "2"
+      "HOPAK_EXPECTED_REVISION": "3"
     },
     "seconds": 40,
     "plusargs": [

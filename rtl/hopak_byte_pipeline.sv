@@ -35,6 +35,7 @@ module hopak_byte_pipeline
   logic [FORWARD_DEPTH-2:0]                 pending_valid;
   logic [FORWARD_DEPTH-2:0][STREAM_BITS-1:0] pending_stream;
   logic [FORWARD_DEPTH-1:0][63:0]           pending_bytes;
+  logic                                     high_write;
 
   // pipeline valids
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,7 +71,7 @@ module hopak_byte_pipeline
     .read_enable   (op_valid),
     .read_address  (op.stream),
     .read_data     (read_high),
-    .write_enable  (count_write),
+    .write_enable  (high_write),
     .write_address (count_stream),
     .write_data    (count_bytes[63:32])
   );
@@ -181,6 +182,18 @@ module hopak_byte_pipeline
       count_write <= transport_valid && transport_op.kind != OP_READ;
     end
   end
+
+  // The high word changes only when the low word carries or the op zeroes the count. A length
+  // is under 2^16, so the low word carried exactly when its bit 31 went from 1 to 0. The register
+  // holds 1 when the old bit 31 was 0 and the op is a record or a read, and has no reset, since
+  // count_write is low after a reset.
+  logic high_kept;
+
+  always_ff @(posedge clk) begin
+    high_kept <= !(stored_bytes[31] || transport_op.kind[2] || transport_op.kind[1]);
+  end
+
+  assign high_write = count_write && !(count_bytes[31] || high_kept);
 
   assign pending_bytes[0] = count_bytes;
   assign pending_stream[0] = count_stream;

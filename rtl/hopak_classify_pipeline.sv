@@ -72,6 +72,10 @@ module hopak_classify_pipeline
     end
   end
 
+  logic stage6_record;
+
+  assign stage6_record = stage6_valid && stage6_kind == OP_RECORD;
+
   logic stage3_clk;
   logic stage4_clk;
   logic stage5_clk;
@@ -137,12 +141,24 @@ module hopak_classify_pipeline
   assign flags_write_data = update_clear ? '0 : {16'd0, 8'(update_fill), 7'd0, update_seen};
   assign window_write_data = update_clear ? '0 : update_window;
 
+  // A state word is written when a record moves it or a clear zeroes it. The class register
+  // lines up with the update register.
+  logic state_moves;
+  logic window_moves;
+  logic state_write;
+  logic window_write;
+
+  assign state_moves = stage6_record && stage6_class inside {CLASS_FIRST, CLASS_IN_ORDER};
+  assign window_moves = stage6_record && stage6_class inside {CLASS_FIRST, CLASS_IN_ORDER, CLASS_REORDERED};
+  assign state_write = update_valid && (update_clear || state_moves);
+  assign window_write = update_valid && (update_clear || window_moves);
+
   hopak_sram u_ram_seq (
     .clk           (clk),
     .read_enable   (state_read_enable),
     .read_address  (state_read_address),
     .read_data     (seq_read_data),
-    .write_enable  (update_valid),
+    .write_enable  (state_write),
     .write_address (update_stream),
     .write_data    (seq_write_data)
   );
@@ -152,7 +168,7 @@ module hopak_classify_pipeline
     .read_enable   (state_read_enable),
     .read_address  (state_read_address),
     .read_data     (flags_read_data),
-    .write_enable  (update_valid),
+    .write_enable  (state_write),
     .write_address (update_stream),
     .write_data    (flags_write_data)
   );
@@ -201,7 +217,7 @@ module hopak_classify_pipeline
       .read_enable   (state_read_enable),
       .read_address  (state_read_address),
       .read_data     (window_read_data[32*i +: 32]),
-      .write_enable  (update_valid),
+      .write_enable  (window_write),
       .write_address (update_stream),
       .write_data    (window_write_data[32*i +: 32])
     );
@@ -313,12 +329,31 @@ module hopak_classify_pipeline
   assign counter_read_address = stage3_op.stream[STREAM_BITS-1:0];
   assign counter_write_data = prior_clear ? '0 : counters;
 
+  // A counter word is written when its counter moves or a clear zeroes it. The verdict register
+  // holds the class of the op whose counters are written, one stage after stage6_class. The loss
+  // word is written on every in-order record, whether or not anything was lost.
+  logic [2:0] counted_class;
+  logic       counter_clear;
+  logic       in_order_write;
+  logic       loss_write;
+  logic       duplicate_write;
+  logic       reordered_write;
+  logic       late_write;
+
+  assign counted_class = verdict_data[47:45];
+  assign counter_clear = prior_valid && prior_clear;
+  assign in_order_write = counter_clear || prior_valid && verdict_valid && counted_class inside {CLASS_FIRST, CLASS_IN_ORDER};
+  assign loss_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_IN_ORDER;
+  assign duplicate_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_DUPLICATE;
+  assign reordered_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_REORDERED;
+  assign late_write = counter_clear || prior_valid && verdict_valid && counted_class == CLASS_LATE;
+
   hopak_sram u_ram_in_order (
     .clk           (clk),
     .read_enable   (counter_read_enable),
     .read_address  (counter_read_address),
     .read_data     (counter_read_data.in_order),
-    .write_enable  (prior_valid),
+    .write_enable  (in_order_write),
     .write_address (prior_stream),
     .write_data    (counter_write_data.in_order)
   );
@@ -328,7 +363,7 @@ module hopak_classify_pipeline
     .read_enable   (counter_read_enable),
     .read_address  (counter_read_address),
     .read_data     (counter_read_data.loss),
-    .write_enable  (prior_valid),
+    .write_enable  (loss_write),
     .write_address (prior_stream),
     .write_data    (counter_write_data.loss)
   );
@@ -338,7 +373,7 @@ module hopak_classify_pipeline
     .read_enable   (counter_read_enable),
     .read_address  (counter_read_address),
     .read_data     (counter_read_data.duplicate),
-    .write_enable  (prior_valid),
+    .write_enable  (duplicate_write),
     .write_address (prior_stream),
     .write_data    (counter_write_data.duplicate)
   );
@@ -348,7 +383,7 @@ module hopak_classify_pipeline
     .read_enable   (counter_read_enable),
     .read_address  (counter_read_address),
     .read_data     (counter_read_data.reordered),
-    .write_enable  (prior_valid),
+    .write_enable  (reordered_write),
     .write_address (prior_stream),
     .write_data    (counter_write_data.reordered)
   );
@@ -358,7 +393,7 @@ module hopak_classify_pipeline
     .read_enable   (counter_read_enable),
     .read_address  (counter_read_address),
     .read_data     (counter_read_data.late),
-    .write_enable  (prior_valid),
+    .write_enable  (late_write),
     .write_address (prior_stream),
     .write_data    (counter_write_data.late)
   );
@@ -463,10 +498,7 @@ module hopak_classify_pipeline
   );
 
   // verdict and host result
-  logic stage6_record;
   logic verdict_clk;
-
-  assign stage6_record = stage6_valid && stage6_kind == OP_RECORD;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -13,7 +13,7 @@ package hopak_pkg;
 
   // ID revision field, raised by each change of logic and kept by a new layout of the same
   // logic. A metal-only change sets it by moving the joins of its constant cells.
-  localparam logic [7:0] REVISION = 8'd2;
+  localparam logic [7:0] REVISION = 8'd3;
 
   // verdict classes
   typedef enum logic [2:0] {
