@@ -1,12 +1,21 @@
-# HOPAK-SQT sign-off configuration of the base outline
+# HOPAK-SQT sign-off configuration of the base outline, release 1.4
 include = "signoff/hopak_sqt_block.toml"
 
-# Release 1.3 holds standard-cell area and workload power at least 4% and 3% below release
-# 1.2 (719,375 um2 and 45.32 mW in the base): 0.96 x 719,375 and 0.97 x 45.32, rounded down.
+# Release 1.4 changes only the metal layers of the routed base layout of release 1.3, which
+# make builds from that release's own commit and holds to its recorded digests.
+[frozen]
+start = "build/release-1.3/build/layout/base/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the write gating of release 1.4 is wired from spare cells in the metal layers alone, so every cell, fill cell and pin of release 1.3 keeps its place"
+
+# The standard-cell area goal of release 1.3 (4% below release 1.2) still holds, since a
+# metal-only change adds no cell.
 [[goal]]
 figure = "cell_area_um2"
 max = 690600
 
+# The recipe's dropped writes take 3.37 mW off sign-off's workload power (40.86 mW from
+# 44.23), and 0.7 mW is allowed for the added gates and wire.
 [[goal]]
 figure = "power_mw"
-max = 43.96
+max = 41.6

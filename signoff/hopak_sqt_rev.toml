@@ -1,19 +1,22 @@
-# HOPAK-SQT revised outline: run with -D variant=rev
+# HOPAK-SQT revised outline, release 1.4: run with -D variant=rev
 include = "signoff/hopak_sqt_block.toml"
 
-# Release 1.3 holds standard-cell area and workload power at least 4% and 3% below release
-# 1.2 (726,159 um2 and 45.22 mW in the revision): 0.96 x 726,159 and 0.97 x 45.22, rounded down.
+# Release 1.4 changes only the metal layers of the routed revised layout of release 1.3,
+# which make builds from that release's own commit and holds to its recorded digests. The
+# revision's equivalence to the base is proved between the two changed netlists by the
+# project's own check.
+[frozen]
+start = "build/release-1.3/build/layout/rev/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the write gating of release 1.4 is wired from spare cells in the metal layers alone, so every cell, fill cell and pin of release 1.3 keeps its place"
+
+# The standard-cell area goal of release 1.3 (4% below release 1.2) still holds.
 [[goal]]
 figure = "cell_area_um2"
 max = 697100
 
+# The recipe's dropped writes take 3.37 mW off sign-off's workload power (41.28 mW from
+# 44.66), and 0.7 mW is allowed for the added gates and wire.
 [[goal]]
 figure = "power_mw"
-max = 43.86
-
-# The revision is laid out again from the base's scan-inserted netlist, so only the
-# layout's own cells may differ from it, and every port keeps its edge and place in line.
-[frozen]
-start = "build/layout/base/5_scan_stitch.def"
-keep = ["logic", "pin_order"]
-reason = "logic: the netlist of the base is frozen once scan is stitched, and the revision adds only port buffers, clock trees, repair and hold cells to it; pin_order: the chip routes to either outline, so every pin stays on its edge in the base's order"
+max = 42.0
