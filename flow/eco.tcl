@@ -28,7 +28,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-remove_fillers
+# A metal-only change keeps every cell, fill cells included, where it is.
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
+if {!$metal_only} {
+  remove_fillers
+}
 
 # Registers are found by their RTL names, to which synthesis appends the flop kind after
 # a $, and clock gates by their instance names.
@@ -165,6 +169,98 @@ proc move_pin {inst pin net} {
   $iterm connect $net
 }
 
+# A connection list joins pins by name, one row each: instance, pin, and either the output pin
+# of the start layout whose net the pin joins, or =name for a new net gating_name that one
+# listed output drives. Every net is looked up before the first pin moves, so a row never
+# depends on the order of the others.
+proc join_listed {path} {
+  global block changed_nets taken_spares
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set insts [string map {\\ {}} [$inst getName]] $inst
+  }
+  set file [open $path]
+  set rows {}
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 3} {
+      error "$path: a row needs an instance, a pin and a connection: $line"
+    }
+    lappend rows $line
+  }
+  close $file
+
+  set targets [dict create]
+  set drivers [dict create]
+  foreach row $rows {
+    lassign $row name pin connection
+    if {![dict exists $insts $name]} {
+      error "$path: no instance $name"
+    }
+    set iterm [[dict get $insts $name] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$path: $name has no pin $pin"
+    }
+    if {[string index $connection 0] eq "="} {
+      set net_name gating_[string range $connection 1 end]
+      if {![dict exists $targets $connection]} {
+        if {[$block findNet $net_name] ne "NULL"} {
+          error "$path: net $net_name already exists"
+        }
+        dict set targets $connection [odb::dbNet_create $block $net_name]
+      }
+      if {[$iterm isOutputSignal]} {
+        dict incr drivers $connection
+      }
+    } else {
+      set driver_name [string range $connection 0 [expr {[string last / $connection] - 1}]]
+      set driver_pin [string range $connection [expr {[string last / $connection] + 1}] end]
+      if {![dict exists $insts $driver_name]} {
+        error "$path: no driver instance $driver_name"
+      }
+      set driver [[dict get $insts $driver_name] findITerm $driver_pin]
+      if {$driver eq "NULL" || ![$driver isOutputSignal] || [$driver getNet] eq "NULL"} {
+        error "$path: $connection is no output on a net"
+      }
+      dict set targets $connection [$driver getNet]
+    }
+  }
+  dict for {connection net} $targets {
+    if {[string index $connection 0] eq "=" && [dict get [dict merge [list $connection 0] $drivers] $connection] != 1} {
+      error "$path: [$net getName] needs exactly one listed driver"
+    }
+  }
+
+  foreach row $rows {
+    lassign $row name pin connection
+    set inst [dict get $insts $name]
+    if {[string match spare_* $name] && [lsearch -exact $taken_spares $inst] < 0} {
+      # The pool keeps its gates from repair, and the database refuses to rewire a kept cell.
+      $inst setDoNotTouch 0
+      lappend taken_spares $inst
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    set net [dict get $targets $connection]
+    if {$old ne "NULL"} {
+      if {$old eq $net} {
+        continue
+      }
+      set kept [$old isDoNotTouch]
+      $old setDoNotTouch 0
+      $iterm disconnect
+      $old setDoNotTouch $kept
+      lappend changed_nets $old
+    }
+    $iterm connect $net
+    lappend changed_nets $net
+  }
+  puts "ECO: [llength $rows] pins of $path joined, [llength $taken_spares] spares taken"
+}
+
 # the change itself
 # The patch is a Tcl file of the release that needs it, named by ECO_PATCH. It edits the
 # database with the procedures above and below, and nothing else.
@@ -176,7 +272,6 @@ source $::env(ECO_PATCH)
 puts "ECO: [llength $new_insts] cells added, [llength $taken_spares] spares joined"
 global_connect
 
-set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
 if {$metal_only && [llength $new_insts]} {
   error "a metal-only ECO adds no cells, and this patch added [llength $new_insts]"
 }
@@ -190,7 +285,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement
+if {!$metal_only} {
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   if {[dict exists $statuses [$inst getName]]} {
     $inst setPlacementStatus [dict get $statuses [$inst getName]]
@@ -364,7 +461,9 @@ if {$metal_only && $added} {
 }
 
 # Plain fill only: the kit's decap cells break rule M1.b beside some cells.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+if {!$metal_only} {
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}
 global_connect
 check_placement -verbose
 check_layout

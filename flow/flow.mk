@@ -8,12 +8,17 @@ LAYOUT_SDC ?= sdc/hopak_sqt_func.sdc
 # The revised outline starts from the base's scan-inserted netlist, the last one before
 # placement repair, and takes its side pins from the base's DEF of that stage.
 BASE_LAYOUT_DIR ?= $(BUILD)/layout/base
-# An ECO variant (base-eco, rev-eco) starts from its outline's routed database and applies
-# the patch script ECO_PATCH; ECO_METAL_ONLY=1 holds it to the metal layers.
+# An ECO variant (base-eco, rev-eco) starts from its outline's routed database of release 1.3,
+# built from that release's own commit, and applies the patch script ECO_PATCH with the
+# connection list ECO_LIST. ECO_METAL_ONLY=1 holds it to the metal layers.
 ECO_OF := $(patsubst %-eco,%,$(filter %-eco,$(LAYOUT_VARIANT)))
-ECO_PATCH ?=
-ECO_METAL_ONLY ?= 0
-ECO_START := $(if $(ECO_OF),$(BUILD)/layout/$(ECO_OF)/final.odb)
+ECO_PATCH ?= eco/write_gating.tcl
+ECO_LIST ?= $(if $(ECO_OF),eco/write_gating_$(ECO_OF).txt)
+ECO_METAL_ONLY ?= 1
+RELEASE_13_COMMIT := 06f689cc5ec34abea235a3fd18dac7067dd96182
+RELEASE_13_DIR := $(BUILD)/release-1.3
+RELEASE_13_DIGESTS := runs/release-1.3.sha256
+ECO_START := $(if $(ECO_OF),$(RELEASE_13_DIR)/build/layout/$(ECO_OF)/final.odb)
 
 ifeq ($(LAYOUT_VARIANT),rev)
 LAYOUT_NETLIST ?= $(BASE_LAYOUT_DIR)/5_scan_stitch.v
@@ -52,7 +57,7 @@ LAYOUT_ENV = LAYOUT_VARIANT=$(LAYOUT_VARIANT) BASE_DEF=$(BASE_DEF) BASE_VARS=$(B
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_NETLIST=$(LAYOUT_NETLIST) SYNTH_AREA=$(SYNTH_AREA) \
 	PLACE_DENSITY=$(PLACE_DENSITY) SRAM_MACRO=$(SRAM_MACRO) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
 	SRAM_LEF=$(SRAM_LEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
-	CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST) ECO_START=$(ECO_START) \
+	CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST) ECO_START=$(ECO_START) ECO_LIST=$(ECO_LIST) \
 	EXTRACTION_RULES=$(EXTRACTION_RULES) LAYOUT_WIRE_MODELS=$(LAYOUT_WIRE_MODELS) ECO_PATCH=$(ECO_PATCH) \
 	ECO_METAL_ONLY=$(ECO_METAL_ONLY)
 
@@ -84,16 +89,17 @@ endef
 layout-inputs:
 
 ifneq ($(ECO_OF),)
-# The outline's layout is brought up to date first; the stamp then holds its hash.
+# Release 1.3 is laid out again in a worktree of its own commit, with that commit's scripts,
+# and its routed DEF and netlist must equal the release's digests before the patch runs; the
+# stamp then holds the start's hash.
 layout-inputs: eco-start
 .PHONY: eco-start
-eco-start:
-	$(MAKE) --no-print-directory gds LAYOUT_VARIANT=$(ECO_OF)
+eco-start: release-1.3-$(ECO_OF)
 
 $(ECO_START): eco-start
 	@test -f $@
 
-$(eval $(call layout_stage,9_route,eco,$(ECO_START) $(ECO_PATCH) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
+$(eval $(call layout_stage,9_route,eco,$(ECO_START) $(ECO_PATCH) $(ECO_LIST) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 else ifeq ($(LAYOUT_VARIANT),rev)
 $(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(BASE_DEF) $(BASE_VARS) flow/macros.tcl flow/pins_from_base.tcl))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
@@ -369,3 +375,34 @@ closure-report: $(LAYOUT_DIR)/final.odb
 			|| { tail -20 $(LAYOUT_DIR)/closure_report_$${mode}_$$corner.log; exit 1; }; \
 	done
 	cat $(LAYOUT_DIR)/final_reports/closure_*.rpt | grep -v '^arrival'
+
+# release 1.3, the start of the metal-only change of release 1.4
+# The worktree's make runs without this make's command-line variables, so it builds exactly as
+# the release did.
+.PHONY: release-1.3-base release-1.3-rev check-release-1.3 check-release-1.3-bad
+$(RELEASE_13_DIR)/Makefile:
+	git worktree add --detach $(RELEASE_13_DIR) $(RELEASE_13_COMMIT)
+
+release-1.3-base release-1.3-rev: release-1.3-%: $(RELEASE_13_DIR)/Makefile
+	cd $(RELEASE_13_DIR) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) gds LAYOUT_VARIANT=$*
+	$(MAKE) --no-print-directory check-release-1.3 RELEASE_13_OUTLINES=$*
+
+RELEASE_13_OUTLINES ?= base rev
+check-release-1.3:
+	cd $(RELEASE_13_DIR) && grep -E '/($(subst $(eval) ,|,$(RELEASE_13_OUTLINES)))/' $(CURDIR)/$(RELEASE_13_DIGESTS) \
+		| sha256sum --check --strict
+
+# The check must fail on a copy of the base's routed DEF with one character changed.
+RELEASE_13_BAD_DIR = $(BUILD)/checks/release_1.3_bad
+check-release-1.3-bad:
+	rm -rf $(RELEASE_13_BAD_DIR) && mkdir -p $(RELEASE_13_BAD_DIR)/build/layout/base
+	sed '0,/COMPONENTS/s/COMPONENTS/COMPONENTZ/' $(RELEASE_13_DIR)/build/layout/base/final.def \
+		> $(RELEASE_13_BAD_DIR)/build/layout/base/final.def
+	cp $(RELEASE_13_DIR)/build/layout/base/final.v $(RELEASE_13_BAD_DIR)/build/layout/base/final.v
+	@if (cd $(RELEASE_13_BAD_DIR) && grep /base/ $(CURDIR)/$(RELEASE_13_DIGESTS) | sha256sum --check --strict) \
+		> $(RELEASE_13_BAD_DIR)/check.log 2>&1; then \
+		cat $(RELEASE_13_BAD_DIR)/check.log; echo "the digest check passed a changed DEF"; exit 1; fi
+	@cat $(RELEASE_13_BAD_DIR)/check.log
+	@grep -q 'build/layout/base/final.def: FAILED' $(RELEASE_13_BAD_DIR)/check.log \
+		|| { echo "the digest check failed, but not on the changed DEF"; exit 1; }
+	@echo "the digest check failed on the changed DEF, as expected"
