@@ -718,3 +718,89 @@ The counter words are also covered one by one: the faults
 ``gate_in_order_word``, ``gate_duplicate_word``, ``gate_reordered_word``,
 ``gate_late_word`` and ``gate_loss_word`` each drop one word's write on the
 records that change it, and the bench fails on each.
+
+Review of the metal-only write gating plan
+------------------------------------------
+
+Release 1.4 makes the write gating in the metal layers of both routed 1.3
+layouts. Its plan was read against the recipe (*HOPAK-SQT specification*,
+section Write gating of the SRAM words), the ECO stage, the sign-off
+configurations and the spare pool. The recipe's logic held through every op
+kind, the sweep, the clears, forwarding and the resets. Five faults lay
+between the plan's parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - The ECO variant started from its outline's routed database, which make
+       builds from ``rtl/``. With the gated RTL and REVISION 3 there, the
+       "1.3" start would be a new layout of the new logic, and the patch's
+       names, the frozen check and the base-layer comparison would all refer
+       to the wrong layout.
+     - high
+     - ``rtl/`` holds the 1.4 logic alone. The start is release 1.3 laid out
+       again in a worktree of its own commit under ``build/``, and its final
+       DEF and netlist must equal the digests recorded in
+       ``runs/release-1.3.sha256`` before the patch runs.
+     - ``make check-release-1.3``, a step of every ECO start and of ``make
+       signoff``; ``make check-release-1.3-bad`` fails on a DEF with one
+       character changed.
+   * - W2
+     - The 1.3 GDS differs between clones in its header dates, so its digest
+       is never reproduced, and a comparison with a GDS rebuilt in the same
+       run passes even when every stage was laid out again.
+     - high
+     - The comparison runs against the 1.3 GDS of the worktree only after the
+       digest check of W1 has passed. GDS is written with fixed dates from
+       1.4 on, and its digests are recorded.
+     - ``make base-layer-xor`` on both outlines: the XOR of every layer below
+       Metal1, fill cells included. ``make base-layer-xor-bad`` fails on a
+       GDS with one cell moved.
+   * - W3
+     - The eleven ``gate_*`` faults each remove a write enable line that the
+       recipe replaces, so they no longer apply to the gated RTL, and nothing
+       would tie the locked bench to mistakes in the new enable terms.
+     - high
+     - A new set of faults against the gated RTL, one for each term of the
+       recipe, each shown failing the locked bench. A fault that the bench
+       misses is listed in ``tb/pending``.
+     - Sign-off's faults check on both 1.4 configurations (*Function
+       sign-off of release 1.4* in ``runs/``).
+   * - W4
+     - In the base the recipe took cells from all five complete spare clusters
+       within 200 um of ``u_classify.verdict_valid``, so registers there would
+       have had no complete cluster in reach for the next fix.
+     - medium
+     - The planner lets a cluster give a cell only while every register keeps
+       a complete cluster within 200 um, and the taken spares stand in a
+       committed list per outline that the ECO stage and the spare check both
+       read.
+     - ``make check-spares`` on both changed layouts, with the taken spares
+       listed and the reach of the rest reported.
+   * - W5
+     - The study's least saving and per-access figure were for exact enables.
+       Under the recipe an in-order record writes seven words and drops four,
+       and the access count binds RTL signals, so it cannot count on a routed
+       netlist.
+     - medium
+     - The least saving is stated per class from the recipe's enables. The
+       per-access figure counts accesses on the 1.4 RTL, which the
+       equivalence proofs tie to both netlists, and combines them with each
+       outline's own sign-off power table.
+     - ``make sram-access-study`` on the 1.4 RTL, with a ``FIGURE`` line for
+       each outline that fails above its goal (*SRAM accesses and write
+       gating* in ``runs/``).
+
+The same reading found that the ID revision bit can take a spare inverter
+whose input stays on its own cluster's tie-low, so no tie net changes, and
+that ``prior_clear`` and ``verdict_valid`` each gain five loads against the
+library's fanout limit of eight. The planner checks every source's fanout;
+with the new loads the largest is seven. A metal-only change adds no antenna
+diode, so a long leg's antenna repair is a change of layer.

@@ -146,7 +146,8 @@ floorplan-picture: $(LAYOUT_DIR)/final.odb flow/floorplan_picture.py
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --out $(LAYOUT_DIR)/floorplan_full.png --width 700
 	convert $(LAYOUT_DIR)/floorplan_full.png +dither -colors 24 -strip $(FLOORPLAN_PNG)
 
-# Sign-off of the block: both outlines rebuilt to GDS, then the whole sign-off run on each,
+# Sign-off of the block, release 1.4: release 1.3 rebuilt from its own commit and held to its
+# digests, the metal-only change of each outline on it, then the whole sign-off run on each,
 # side by side, and the project's own checks. It ends with one verdict line for each outline
 # and one for the checks, and fails unless all pass.
 SIGNOFF_CORES ?= 7
@@ -156,12 +157,12 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_VARIANTS := base rev
 SIGNOFF_RUN_base = signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_RUN_rev = signoff run signoff/hopak_sqt_rev.toml -D variant=rev
-SIGNOFF_CHECKS = scan-shift-base scan-shift-rev xcheck check-floorplan-base check-floorplan-rev check-pins-final \
-	equiv-rev-final check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev \
+SIGNOFF_CHECKS = check-release-1.3 scan-shift-base scan-shift-rev xcheck check-pins-final equiv-eco-base \
+	equiv-eco-rev equiv-eco-outlines check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev \
 	check-revision-base check-revision-rev
 
 signoff:
-	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) gds LAYOUT_VARIANT=$$variant || exit 1; done
+	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) gds LAYOUT_VARIANT=$$variant-eco || exit 1; done
 	mkdir -p $(SIGNOFF_DIR)
 	pids=; for variant in $(SIGNOFF_VARIANTS); do \
 		case $$variant in base) run='$(SIGNOFF_RUN_base)';; rev) run='$(SIGNOFF_RUN_rev)';; esac; \
@@ -183,27 +184,33 @@ signoff:
 	else echo "project checks: FAIL ($$passed of $$ran passed, $(words $(SIGNOFF_CHECKS)) listed)"; status=1; fi; \
 	exit $$status
 
-# the project's checks on each routed outline
-# The revision keeps the base's chains, so the base's stitch log gives their lengths.
-.PHONY: scan-shift-base scan-shift-rev check-floorplan-base check-floorplan-rev check-pins-final equiv-rev-final \
+# the project's checks on each changed outline
+# The change keeps the chains of release 1.3, whose base stitch log gives their lengths. The
+# floorplan check of the placed design is not run again: the base layers of each outline are
+# held to release 1.3 by sign-off's frozen check and the base-layer comparison.
+RELEASE_13_LAYOUT = $(RELEASE_13_DIR)/build/layout
+.PHONY: scan-shift-base scan-shift-rev check-pins-final equiv-eco-base equiv-eco-rev equiv-eco-outlines \
 	check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev
 scan-shift-base scan-shift-rev: scan-shift-%:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/layout/$*/final.v \
-		SCAN_STITCH_LOG=$(BASE_LAYOUT_DIR)/5_scan_stitch.log CHECKS_DIR=$(BUILD)/checks/$*
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/layout/$*-eco/final.v \
+		SCAN_STITCH_LOG=$(RELEASE_13_LAYOUT)/base/5_scan_stitch.log CHECKS_DIR=$(BUILD)/checks/$*-eco
 
-check-floorplan-base check-floorplan-rev: check-floorplan-%:
-	$(MAKE) --no-print-directory check-floorplan LAYOUT_VARIANT=$*
-
+# every kept pin of the revision against the base
 check-pins-final:
-	$(MAKE) --no-print-directory check-pins LAYOUT_VARIANT=rev \
-		PINS_BASE_DEF=$(BASE_LAYOUT_DIR)/final.def PINS_DEF=$(BUILD)/layout/rev/final.def
+	python3 scripts/check_pins.py --vars $(RELEASE_13_LAYOUT)/base/floorplan.vars $(BUILD)/layout/base-eco/final.def \
+		$(BUILD)/layout/rev-eco/final.def
 
-# the routed revision against the base's scan netlist that it was built from
-equiv-rev-final:
-	$(MAKE) --no-print-directory equiv-base NETLIST=$(BUILD)/layout/rev/final.v
+# each changed netlist against the RTL, and the changed revision against the changed base
+equiv-eco-base equiv-eco-rev: equiv-eco-%:
+	$(MAKE) --no-print-directory equiv NETLIST=$(BUILD)/layout/$*-eco/final.v
+
+equiv-eco-outlines:
+	$(MAKE) --no-print-directory equiv-base NETLIST=$(BUILD)/layout/rev-eco/final.v \
+		EQUIV_BASE_NETLIST=$(BUILD)/layout/base-eco/final.v
 
 check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev:
-	$(MAKE) --no-print-directory $(patsubst %-$(lastword $(subst -, ,$@)),%,$@) LAYOUT_VARIANT=$(lastword $(subst -, ,$@))
+	$(MAKE) --no-print-directory $(patsubst %-$(lastword $(subst -, ,$@)),%,$@) \
+		LAYOUT_VARIANT=$(lastword $(subst -, ,$@))-eco
 
 # The kit's extra DRC rules run for over an hour on this die, so the whole sign-off leaves them
 # out ([decks] in the shared settings) and this target runs the drc check alone with them, from

@@ -106,3 +106,23 @@ gating-study:
 		--out $(GATING_DIR)/slack.json | tee $(GATING_DIR)/slack.log
 	python3 scripts/apply_gating_plan.py $(GATING_DIR)/plan.json $(GATING_LAYOUT_DIR)/final.v \
 		$(GATING_DIR)/final_gated.v --revision-load _18338_/A1
+
+# slack of the gated write enables
+# Setup at slow and hold at fast of every macro pin that the change puts on a new enable and of
+# the carry flop's inputs, on the routed DEF with the parasitics of the outline's sign-off run.
+ENABLE_SLACK_OUTLINE = $(patsubst %-eco,%,$(LAYOUT_VARIANT))
+ENABLE_SLACK_SIGNOFF ?= $(BUILD)/signoff/hopak_sqt-$(ENABLE_SLACK_OUTLINE)
+ENABLE_SLACK_DIR ?= $(CHECKS_DIR)/$(LAYOUT_VARIANT)/enable_slack
+ENABLE_SLACK_ENV = SLACK_DEF=$(LAYOUT_DIR)/final.def SLACK_LIST=eco/write_gating_$(ENABLE_SLACK_OUTLINE).txt \
+	TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) LAYOUT_SDC=$(LAYOUT_SDC)
+
+.PHONY: enable-slack
+enable-slack:
+	mkdir -p $(ENABLE_SLACK_DIR)
+	$(ENABLE_SLACK_ENV) SLACK_CORNER=slow SLACK_OUT=$(ENABLE_SLACK_DIR)/setup_slow.tsv \
+		SLACK_SPEF=$(ENABLE_SLACK_SIGNOFF)/parasitics/slow_1p08V_125C.spef CELL_LIB=$(CELL_LIB_SLOW) SRAM_LIB=$(SRAM_LIB_SLOW) \
+		openroad -no_splash -threads 4 -exit scripts/report_enable_slack.tcl > $(ENABLE_SLACK_DIR)/setup_slow.log 2>&1
+	$(ENABLE_SLACK_ENV) SLACK_CORNER=fast SLACK_OUT=$(ENABLE_SLACK_DIR)/hold_fast.tsv \
+		SLACK_SPEF=$(ENABLE_SLACK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef CELL_LIB=$(CELL_LIB_FAST) SRAM_LIB=$(SRAM_LIB_FAST) \
+		openroad -no_splash -threads 4 -exit scripts/report_enable_slack.tcl > $(ENABLE_SLACK_DIR)/hold_fast.log 2>&1
+	paste $(ENABLE_SLACK_DIR)/setup_slow.tsv $(ENABLE_SLACK_DIR)/hold_fast.tsv | cut -f 1,3,7 | column -t

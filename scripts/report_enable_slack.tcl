@@ -1,0 +1,59 @@
+# Setup or hold slack of every gated SRAM write enable and of the carry flop, at one corner,
+# on a routed DEF with sign-off's parasitics
+
+foreach name {SLACK_DEF SLACK_SPEF SLACK_CORNER SLACK_LIST SLACK_OUT CELL_LIB SRAM_LIB TECH_LEF CELL_LEF SRAM_LEF
+              LAYOUT_SDC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "$name is not set"
+  }
+}
+
+read_liberty $::env(CELL_LIB)
+read_liberty $::env(SRAM_LIB)
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_def $::env(SLACK_DEF)
+# The port budgets count from the mean register clock arrival once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+read_spef $::env(SLACK_SPEF)
+set_propagated_clock [all_clocks]
+
+# the endpoints: every pin that the list moves onto a new enable, and every input of a spare flop
+set file [open $::env(SLACK_LIST)]
+set endpoints {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^(\S+)\s+(\S+)\s+=(\S+)$} $line -> inst pin net]} {
+    if {[string match *_write_enable $net] || [string match *sdfrbpq* $inst]} {
+      lappend endpoints [list $inst/$pin $net]
+    }
+  }
+}
+close $file
+if {![llength $endpoints]} {
+  error "no enable pin in $::env(SLACK_LIST)"
+}
+
+set delay [expr {$::env(SLACK_CORNER) eq "slow" ? "max" : "min"}]
+set out [open $::env(SLACK_OUT).partial w]
+puts $out "pin\tnet\t${delay}_slack_ns\tstartpoint"
+foreach endpoint $endpoints {
+  lassign $endpoint pin net
+  set found [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  if {![llength $found]} {
+    error "no pin $pin in the design"
+  }
+  set paths [find_timing_paths -to $found -path_delay $delay -group_path_count 1]
+  if {![llength $paths]} {
+    error "no timed path ends at $pin"
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  puts $out "$pin\t$net\t[format %.3f $slack]\t$start"
+}
+puts $out "design\t-\t[format %.3f [sta::worst_slack_cmd $delay]]\t-"
+close $out
+file rename -force $::env(SLACK_OUT).partial $::env(SLACK_OUT)
+puts "wrote $::env(SLACK_OUT)"
