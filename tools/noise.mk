@@ -1,7 +1,9 @@
 # Coupled noise on the reset tree nets of a routed outline
 
 NOISE_DIR ?= $(BUILD)/noise/$(LAYOUT_VARIANT)
-NOISE_SIGNOFF_DIR ?= $(BUILD)/signoff/hopak_sqt-$(LAYOUT_VARIANT)
+NOISE_SIGNOFF_DIR ?= $(BUILD)/signoff/hopak_sqt-$(patsubst %-eco,%,$(LAYOUT_VARIANT))
+# A metal-only change has no global route of its own, so its estimates are those of its start.
+NOISE_GLOBAL_DIR ?= $(if $(ECO_OF),$(RELEASE_13_DIR)/build/layout/$(ECO_OF),$(LAYOUT_DIR))
 NOISE_THREADS ?= 4
 NOISE_FACTORS ?= 1 2 3 all
 NOISE_SPEF_SLOW := $(NOISE_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
@@ -9,7 +11,7 @@ NOISE_SPEF_FAST := $(NOISE_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 
 .PHONY: reset-noise
 reset-noise:
-	@for file in $(LAYOUT_DIR)/9_route_global.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def \
+	@for file in $(NOISE_GLOBAL_DIR)/9_route_global.odb $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.def \
 		$(LAYOUT_DIR)/final.spef $(LAYOUT_DIR)/final.v $(NOISE_SPEF_SLOW) $(NOISE_SPEF_FAST); do \
 		test -f $$file || { echo "missing $$file"; exit 1; }; \
 	done
@@ -19,7 +21,9 @@ reset-noise:
 
 # nets named by the repair's noise check, on global-route estimates and on extracted wires
 	set -o pipefail; for stage in 9_route_global final; do \
-		$(LAYOUT_ENV) LAYOUT_THREADS=$(NOISE_THREADS) REPORT_STAGE=$$stage REPORT_FILE=$(NOISE_DIR)/named_$$stage.txt \
+		stage_dir=$(LAYOUT_DIR); test $$stage = final || stage_dir=$(NOISE_GLOBAL_DIR); \
+		$(LAYOUT_ENV) LAYOUT_DIR=$$stage_dir LAYOUT_THREADS=$(NOISE_THREADS) REPORT_STAGE=$$stage \
+			REPORT_FILE=$(NOISE_DIR)/named_$$stage.txt \
 			$(LAYOUT_TOOL) -exit -no_init tools/reset_noise_report.tcl > $(NOISE_DIR)/named_$$stage.log 2>&1 \
 			|| { tail -20 $(NOISE_DIR)/named_$$stage.log; exit 1; }; \
 		cat $(NOISE_DIR)/named_$$stage.txt; \
