@@ -122,10 +122,12 @@ module sram_access_count;
 
   // ops entering the classify pipeline, counted at independent points
   logic       verdict_known;
+  logic       verdict_unknown;
   logic       stream_command;
   logic       sweep_op;
 
   assign verdict_known = tb.dut.verdict_valid && tb.dut.verdict_data[47:45] != 3'(CLASS_UNKNOWN);
+  assign verdict_unknown = tb.dut.verdict_valid && tb.dut.verdict_data[47:45] == 3'(CLASS_UNKNOWN);
   assign stream_command = tb.dut.u_command.take_stream_command;
   assign sweep_op = tb.dut.u_init_sweep.sweep_valid && tb.dut.core_rst_n;
 
@@ -147,6 +149,7 @@ module sram_access_count;
   longint same_writes [MACROS];
   longint used_ops [MACROS];
   longint unused_reads [MACROS][UNUSED_REASONS];
+  longint source_ops [MACROS][SOURCES];
   longint source_writes [MACROS][SOURCES];
   longint source_same_writes [MACROS][SOURCES];
   longint read_enable_edges [MACROS];
@@ -155,8 +158,10 @@ module sram_access_count;
   longint write_address_toggles [MACROS][2];
   longint write_data_toggles [MACROS][2];
   longint known_verdicts;
+  longint unknown_verdicts;
   longint stream_commands;
   longint sweep_ops;
+  longint carries;
 
   // last sample, for edges and toggles
   logic [MACROS-1:0] last_read_enable;
@@ -165,7 +170,9 @@ module sram_access_count;
   logic [9:0]        last_write_address [MACROS];
   logic [31:0]       last_write_data [MACROS];
 
-  // source of the counter and byte writes, one cycle behind the stage that chose it
+  // op at the counter and byte write stages, one cycle behind the stage that chose its source
+  logic    counter_write_valid;
+  logic    byte_write_valid;
   source_t counter_write_source;
   source_t byte_write_source;
 
@@ -207,6 +214,7 @@ module sram_access_count;
     if (counted) begin
       cycles++;
       known_verdicts += longint'(verdict_known);
+      unknown_verdicts += longint'(verdict_unknown);
       stream_commands += longint'(stream_command);
       sweep_ops += longint'(sweep_op);
 
@@ -214,11 +222,14 @@ module sram_access_count;
       for (int m = 0; m < MACROS; m++) begin
         automatic source_t source = m <= GROUP_STATE_LAST ? state_source
                                   : m <= GROUP_COUNTER_LAST ? counter_write_source : byte_write_source;
+        automatic logic op_valid = m <= GROUP_STATE_LAST ? update_valid
+                                 : m <= GROUP_COUNTER_LAST ? counter_write_valid : byte_write_valid;
         automatic logic same = write_enable[m] && write_data[m] == stored_word[m];
 
         reads[m] += longint'(read_enable[m]);
         writes[m] += longint'(write_enable[m]);
         same_writes[m] += longint'(same);
+        source_ops[m][source] += longint'(op_valid);
         if (write_enable[m]) begin
           source_writes[m][source]++;
           source_same_writes[m][source] += longint'(same);
@@ -256,6 +267,7 @@ module sram_access_count;
 
       // byte words at the transport stage
       if (byte_op_valid) begin
+        carries += longint'(byte_op_kind == OP_RECORD && byte_next_high != byte_stored_high);
         for (int m = GROUP_COUNTER_LAST + 1; m < MACROS; m++) begin
           if (byte_op_kind == OP_SWEEP) unused_reads[m][UNUSED_SWEEP]++;
           else if (byte_op_kind == OP_CLEAR) unused_reads[m][UNUSED_CLEAR]++;
@@ -269,6 +281,8 @@ module sram_access_count;
     end
 
     // history
+    counter_write_valid <= update_valid;
+    byte_write_valid <= byte_op_valid;
     counter_write_source <= state_source;
     byte_write_source <= byte_op_kind == OP_RECORD ? SOURCE_FRAME_END : source_of(byte_op_kind, CLASS_IN_ORDER, 1'b0);
     last_read_enable <= read_enable;
@@ -284,8 +298,8 @@ module sram_access_count;
 
     $display("SRAM WINDOW from_ns %0.3f to_ns %0.3f end_ns %0.3f period_ns %0.3f cycles %0d",
              from_ns, to_ns, $realtime, period_ns, cycles);
-    $display("SRAM OPS known_verdicts %0d stream_commands %0d sweep_ops %0d", known_verdicts, stream_commands,
-             sweep_ops);
+    $display("SRAM OPS known_verdicts %0d unknown_verdicts %0d stream_commands %0d sweep_ops %0d carries %0d",
+             known_verdicts, unknown_verdicts, stream_commands, sweep_ops, carries);
     for (int m = 0; m < MACROS; m++) begin
       automatic longint unused_total = 0;
       automatic string line;
@@ -303,9 +317,9 @@ module sram_access_count;
                               write_address_toggles[m][1], write_data_toggles[m][0], write_data_toggles[m][1])};
       $display("%s", line);
       for (int source = 0; source < SOURCES; source++) begin
-        if (source_writes[m][source] != 0) begin
-          $display("SRAM SOURCE %s %s writes %0d same_writes %0d", MACRO_NAMES[m], SOURCE_NAMES[source],
-                   source_writes[m][source], source_same_writes[m][source]);
+        if (source_ops[m][source] != 0 || source_writes[m][source] != 0) begin
+          $display("SRAM SOURCE %s %s ops %0d writes %0d same_writes %0d", MACRO_NAMES[m], SOURCE_NAMES[source],
+                   source_ops[m][source], source_writes[m][source], source_same_writes[m][source]);
         end
       end
 

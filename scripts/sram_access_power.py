@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM power of counted testbench runs, from the macro's typical Liberty."""
+"""Block power with every SRAM access charged once, from counted testbench runs and the macro's typical Liberty."""
 
 import argparse
 import json
@@ -20,10 +20,9 @@ MACROS = {
     "BYTES_LO": "u_bytes.u_ram_bytes_low.u_macro",
     "BYTES_HI": "u_bytes.u_ram_bytes_high.u_macro",
 }
-COUNTER_MACROS = ["INORDER", "LOSS", "DUP", "REORDER", "LATE"]
-
-# Clears and the sweep keep every write, because their zero is applied only at the write data.
-FORCED_SOURCES = {"sweep", "clear", "read_clear"}
+MACRO_CELL = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+CLASSIFY_WORDS = ["SEQ", "FLAGS", "WIN0", "WIN1", "INORDER", "LOSS", "DUP", "REORDER", "LATE"]
+EVERY_WORD = set(MACROS)
 
 # Port B of every wrapper has MEN and WEN on one net and REN low; port A has MEN and REN on one
 # net and WEN low.
@@ -33,6 +32,54 @@ IDLE_STATE = {"MEN": False, "WEN": False, "REN": False}
 
 # the specification's worst case, minimum-size frames on all four ports
 LINE_RATE_RECORDS = 59.5e6
+
+# Words written by each op under the enables of release 1.4 (specification, Write gating of the
+# SRAM words). A record's entry holds the byte words of its frame end, which writes BYTES_HI only
+# on a carry out of the low word. An unknown stream is neither read nor written and has no frame
+# end.
+RECIPE = {
+    "first": {"SEQ", "FLAGS", "WIN0", "WIN1", "INORDER", "BYTES_LO"},
+    "in_order": {"SEQ", "FLAGS", "WIN0", "WIN1", "INORDER", "LOSS", "BYTES_LO"},
+    "duplicate": {"DUP", "BYTES_LO"},
+    "reordered": {"WIN0", "WIN1", "REORDER", "BYTES_LO"},
+    "late": {"LATE", "BYTES_LO"},
+    "unknown": set(),
+    "read": set(),
+    "clear": EVERY_WORD,
+    "read_clear": EVERY_WORD,
+    "sweep": EVERY_WORD,
+}
+
+# Release 1.3 wrote every classify word on each op of a known stream, and both byte words on each
+# byte op but a read.
+RELEASE_1_3 = {
+    "first": EVERY_WORD,
+    "in_order": EVERY_WORD,
+    "duplicate": EVERY_WORD,
+    "reordered": EVERY_WORD,
+    "late": EVERY_WORD,
+    "unknown": set(),
+    "read": set(CLASSIFY_WORDS),
+    "clear": EVERY_WORD,
+    "read_clear": EVERY_WORD,
+    "sweep": EVERY_WORD,
+}
+
+RECORD_CLASSES = ["first", "in_order", "duplicate", "reordered", "late", "unknown"]
+HOST_OPS = ["read", "clear", "read_clear", "sweep"]
+
+# sources of the counting harness, by the op entry that gives their words
+CLASSIFY_SOURCES = {
+    "first": "first", "in_order": "in_order", "in_order_loss": "in_order", "duplicate": "duplicate",
+    "reordered": "reordered", "late": "late", "read": "read", "clear": "clear", "read_clear": "read_clear",
+    "sweep": "sweep",
+}
+BYTE_SOURCES = {"frame_end": "in_order", "read": "read", "clear": "clear", "read_clear": "read_clear",
+                "sweep": "sweep"}
+
+# Sign-off prints a duty with six digits, and one access more or less in the workload moves it by
+# about 1.2e-4.
+DUTY_TOLERANCE = 1e-5
 
 
 def fail(message):
@@ -105,19 +152,24 @@ def duty_weight(when, duty):
 # counts
 
 def read_counts(path):
+    if not Path(path).is_file():
+        fail(f"{path}: no count log")
     text = Path(path).read_text()
     if not re.search(r"^BENCH PASS$", text, re.M) or not re.search(r"^SRAM COUNT PASS$", text, re.M):
         fail(f"{path}: the run did not end with BENCH PASS and SRAM COUNT PASS")
     window = re.search(r"^SRAM WINDOW from_ns (\S+) to_ns (\S+) end_ns (\S+) period_ns (\S+) cycles (\d+)$", text, re.M)
-    ops = re.search(r"^SRAM OPS known_verdicts (\d+) stream_commands (\d+) sweep_ops (\d+)$", text, re.M)
+    ops = re.search(r"^SRAM OPS known_verdicts (\d+) unknown_verdicts (\d+) stream_commands (\d+) sweep_ops (\d+) "
+                    r"carries (\d+)$", text, re.M)
     if not window or not ops:
         fail(f"{path}: no window or op line")
     run = {
         "period_ns": float(window.group(4)),
         "cycles": int(window.group(5)),
         "records": int(ops.group(1)),
-        "commands": int(ops.group(2)),
-        "sweeps": int(ops.group(3)),
+        "unknown": int(ops.group(2)),
+        "commands": int(ops.group(3)),
+        "sweeps": int(ops.group(4)),
+        "carries": int(ops.group(5)),
         "macros": {},
     }
     run["seconds"] = run["cycles"] * run["period_ns"] * 1e-9
@@ -128,56 +180,31 @@ def read_counts(path):
         while position < len(fields):
             key = fields[position]
             width = 2 if key.endswith("toggles") else 1
-            numbers = [int(value) for value in fields[position + 1:position + 1 + width]]
+            try:
+                numbers = [int(value) for value in fields[position + 1:position + 1 + width]]
+            except ValueError:
+                fail(f"{path}: unparsed macro line '{line}'")
             values[key] = numbers if width == 2 else numbers[0]
             position += 1 + width
         values["sources"] = {}
         run["macros"][fields[0]] = values
-    for name, source, writes, same in re.findall(r"^SRAM SOURCE (\S+) (\S+) writes (\d+) same_writes (\d+)$", text, re.M):
-        run["macros"][name]["sources"][source] = (int(writes), int(same))
     if sorted(run["macros"]) != sorted(MACROS):
         fail(f"{path}: macros {sorted(run['macros'])}")
+    for line in re.findall(r"^SRAM SOURCE (.*)$", text, re.M):
+        match = re.fullmatch(r"(\S+) (\S+) ops (\d+) writes (\d+) same_writes (\d+)", line)
+        if not match or match.group(1) not in MACROS:
+            fail(f"{path}: unparsed source line '{line}'")
+        run["macros"][match.group(1)]["sources"][match.group(2)] = tuple(int(match.group(index)) for index in (3, 4, 5))
+    for name, macro in run["macros"].items():
+        if sum(writes for ops, writes, same in macro["sources"].values()) != macro["writes"]:
+            fail(f"{path}: the sources of {name} do not add up to its {macro['writes']} writes")
     return run
 
 
-def dropped_writes(macro):
-    return sum(same for source, (writes, same) in macro["sources"].items() if source not in FORCED_SOURCES)
-
-
-# The write enables of the metal recipe (specification, Write gating of the SRAM words): a word is
-# written on the clears and on the record classes that can change it. BYTES_LO keeps every write,
-# and BYTES_HI is written on the clears and on a carry, which is every frame end that changed it.
-IN_ORDER_SOURCES = {"in_order", "in_order_loss"}
-RECIPE_SOURCES = {
-    "SEQ": {"first"} | IN_ORDER_SOURCES,
-    "FLAGS": {"first"} | IN_ORDER_SOURCES,
-    "WIN0": {"first", "reordered"} | IN_ORDER_SOURCES,
-    "WIN1": {"first", "reordered"} | IN_ORDER_SOURCES,
-    "INORDER": {"first"} | IN_ORDER_SOURCES,
-    "LOSS": IN_ORDER_SOURCES,
-    "DUP": {"duplicate"},
-    "REORDER": {"reordered"},
-    "LATE": {"late"},
-}
-
-
-def recipe_writes(name, macro):
-    sources = macro["sources"]
-    if name == "BYTES_LO":
-        kept = macro["writes"]
-    elif name == "BYTES_HI":
-        kept = sum(writes if source in FORCED_SOURCES else writes - same
-                   for source, (writes, same) in sources.items())
-    else:
-        kept = sum(writes for source, (writes, same) in sources.items()
-                   if source in FORCED_SOURCES or source in RECIPE_SOURCES[name])
-    if kept < macro["writes"] - dropped_writes(macro):
-        fail(f"{name}: the recipe keeps {kept} writes, fewer than the {macro['writes'] - dropped_writes(macro)} that change the word")
-    return kept
-
-
-def unused_reads(macro):
-    return sum(macro[f"unused_{reason}"] for reason in ("sweep", "clear", "forwarded", "unchanged", "first"))
+def unchanged_kept(macro):
+    """Writes of records and reads that store the word already there."""
+    return sum(same for source, (ops, writes, same) in macro["sources"].items()
+               if source not in ("clear", "read_clear", "sweep"))
 
 
 # power, in mW: pJ per ns
@@ -195,21 +222,19 @@ def pin_energy(groups, macro):
     return energy
 
 
-def access_power(groups, run, macro, writes=None):
+def access_power(groups, run, macro):
     """Internal power with each edge charged its own Liberty energy."""
-    writes = macro["writes"] if writes is None else writes
     idle = clock_energy(groups, "A", IDLE_STATE)
     energy = macro["reads"] * clock_energy(groups, "A", READ_STATE) + (run["cycles"] - macro["reads"]) * idle
-    energy += writes * clock_energy(groups, "B", WRITE_STATE) + (run["cycles"] - writes) * idle
+    energy += macro["writes"] * clock_energy(groups, "B", WRITE_STATE) + (run["cycles"] - macro["writes"]) * idle
     energy += pin_energy(groups, macro)
     return energy / (run["seconds"] * 1e9)
 
 
-def weighted_power(groups, run, macro, writes=None):
+def weighted_power(groups, run, macro):
     """Internal power with each clock group weighted by the product of its enable duties."""
-    writes = macro["writes"] if writes is None else writes
     read_duty = macro["reads"] / run["cycles"]
-    write_duty = writes / run["cycles"]
+    write_duty = macro["writes"] / run["cycles"]
     duties = {"A": {"MEN": read_duty, "REN": read_duty, "WEN": 0.0},
               "B": {"MEN": write_duty, "WEN": write_duty, "REN": 0.0}}
     nanoseconds = run["seconds"] * 1e9
@@ -233,23 +258,98 @@ def weighted_power(groups, run, macro, writes=None):
     return power
 
 
-# sign-off tables
+# sign-off results
 
 def read_signoff(folder):
-    table = {}
-    for needed in ("power/instances.tsv", "report.json"):
-        if not (Path(folder) / needed).is_file():
+    folder = Path(folder)
+    for needed in ("power/instances.tsv", "report.json", "activity/activity.tcl"):
+        if not (folder / needed).is_file():
             fail(f"{folder}: no {needed}")
-    for line in (Path(folder) / "power" / "instances.tsv").read_text().splitlines()[1:]:
+
+    try:
+        figures = json.loads((folder / "report.json").read_text())["figures"]
+        block = float(figures["power_mw"])
+        macro_total = float(figures["macro_power_mw"])
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"{folder}/report.json: no power figures ({error})")
+
+    lines = (folder / "power" / "instances.tsv").read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        fail(f"{folder}/power/instances.tsv: unexpected header")
+    table = {}
+    for line in lines[1:]:
         fields = line.split("\t")
-        table[fields[0]] = [float(value) * 1e3 for value in fields[2:6]]
-    figures = json.loads((Path(folder) / "report.json").read_text())["figures"]
-    macros = {}
+        if len(fields) != 6:
+            fail(f"{folder}/power/instances.tsv: unparsed line '{line}'")
+        if fields[1] == MACRO_CELL:
+            try:
+                table[fields[0]] = dict(zip(("internal", "switching", "leakage", "total"),
+                                            (float(value) * 1e3 for value in fields[2:6])))
+            except ValueError:
+                fail(f"{folder}/power/instances.tsv: unparsed line '{line}'")
+    if sorted(table) != sorted(MACROS.values()):
+        fail(f"{folder}/power/instances.tsv: macro rows {sorted(table)}")
+    macros = {name: table[instance] for name, instance in MACROS.items()}
+    if abs(sum(value["total"] for value in macros.values()) - macro_total) > 1e-3:
+        fail(f"{folder}: the macro rows sum to {sum(value['total'] for value in macros.values()):.4f} mW, "
+             f"the report's macro power is {macro_total:.4f} mW")
+
+    duties = {}
+    pattern = re.compile(r'^set "::so::activity\((\S+)\.([AB]_MEN)\)" \{(\S+) (\S+)\}$')
+    with open(folder / "activity" / "activity.tcl") as activity:
+        for line in activity:
+            if not re.search(r"u_macro\.[AB]_MEN\)", line):
+                continue
+            match = pattern.match(line.strip())
+            if not match:
+                fail(f"{folder}/activity/activity.tcl: unparsed line '{line.strip()}'")
+            duties[(match.group(1).replace("\\", ""), match.group(2))] = float(match.group(4))
     for name, instance in MACROS.items():
-        if instance not in table:
-            fail(f"{folder}: no power row for {instance}")
-        macros[name] = dict(zip(("internal", "switching", "leakage", "total"), table[instance]))
-    return {"block": figures["power_mw"], "macro": figures["macro_power_mw"], "macros": macros}
+        for pin in ("A_MEN", "B_MEN"):
+            if (instance, pin) not in duties:
+                fail(f"{folder}/activity/activity.tcl: no activity of {instance}.{pin}")
+        macros[name]["read_duty"] = duties[(instance, "A_MEN")]
+        macros[name]["write_duty"] = duties[(instance, "B_MEN")]
+    return {"block": block, "macro": macro_total, "macros": macros}
+
+
+# enables
+
+def check_enables(runs):
+    """Writes of each op source in every run against the recipe's words, and the ops seen of each entry."""
+    failures = []
+    seen = {entry: 0 for entry in RECORD_CLASSES + HOST_OPS}
+    seen["carry"] = 0
+    for label, run in runs.items():
+        seen["unknown"] += run["unknown"]
+        seen["carry"] += run["carries"]
+        for name, macro in run["macros"].items():
+            sources = CLASSIFY_SOURCES if name in CLASSIFY_WORDS else BYTE_SOURCES
+            for source, (ops, writes, same) in macro["sources"].items():
+                if source not in sources:
+                    failures.append(f"{label} {name}: writes from {source}, which has no entry")
+                    continue
+                entry = sources[source]
+                if source == "frame_end" and name == "BYTES_HI":
+                    expected = run["carries"]
+                else:
+                    expected = ops if name in RECIPE[entry] else 0
+                if writes != expected:
+                    failures.append(f"{label} {name} {source}: {writes} writes for {ops} ops, the enables give "
+                                    f"{expected}")
+                if name == "SEQ":
+                    seen[entry] += ops
+    for entry, count in seen.items():
+        if count == 0:
+            failures.append(f"no run has {'a carry' if entry == 'carry' else 'an op of ' + entry}, so its words "
+                            f"are unchecked")
+    return seen, failures
+
+
+def entry_words(entry):
+    if entry == "carry":
+        return RECIPE["in_order"] | {"BYTES_HI"}, RELEASE_1_3["in_order"]
+    return RECIPE[entry], RELEASE_1_3[entry]
 
 
 # tables
@@ -266,28 +366,49 @@ def print_table(title, header, rows):
     print(rule)
 
 
+def parse_goal(text):
+    match = re.fullmatch(r"(base|rev)=([0-9.]+)", text)
+    if not match:
+        raise argparse.ArgumentTypeError(f"'{text}' is not OUTLINE=MW")
+    return match.group(1), float(match.group(2))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--workload", required=True, help="count log of the sign-off power run")
-    parser.add_argument("--mixed", required=True, help="count log of the mixed run")
+    parser.add_argument("--run", action="append", default=[], metavar="NAME=LOG",
+                        help="count log of a further run, for the check of the enables")
     parser.add_argument("--signoff", nargs=2, required=True, metavar=("BASE", "REV"),
                         help="sign-off result folders of both outlines")
+    parser.add_argument("--goal", action="append", type=parse_goal, required=True, metavar="OUTLINE=MW")
+    parser.add_argument("--other-writes", action="store_true",
+                        help="accept sign-off runs whose write duties differ from the counts, to check the method "
+                             "on an earlier release's tables")
     arguments = parser.parse_args()
 
+    goals = dict(arguments.goal)
+    if sorted(goals) != ["base", "rev"]:
+        fail(f"goals given for {sorted(goals)}, not for base and rev")
     groups = read_liberty(arguments.liberty)
-    runs = {"workload": read_counts(arguments.workload), "mixed": read_counts(arguments.mixed)}
+    runs = {"workload": read_counts(arguments.workload)}
+    for entry in arguments.run:
+        name, _, path = entry.partition("=")
+        if not path or name in runs:
+            fail(f"--run {entry}: not NAME=LOG with a new name")
+        runs[name] = read_counts(path)
     outlines = {"base": read_signoff(arguments.signoff[0]), "rev": read_signoff(arguments.signoff[1])}
+    failures = []
 
     read_energy = clock_energy(groups, "A", READ_STATE)
     write_energy = clock_energy(groups, "B", WRITE_STATE)
     idle_energy = clock_energy(groups, "B", IDLE_STATE)
+    write_saving = write_energy - idle_energy
     print_table("Clock edge energies (pJ)", ["edge", "energy"], [
         ["read (A_MEN, A_REN)", f"{read_energy:.4f}"],
         ["write (B_MEN, B_WEN)", f"{write_energy:.4f}"],
         ["idle (all low)", f"{idle_energy:.4f}"],
-        ["dropped write", f"{write_energy - idle_energy:.4f}"],
-        ["dropped read", f"{read_energy - idle_energy:.4f}"],
+        ["dropped write", f"{write_saving:.4f}"],
     ])
 
     # counts
@@ -297,125 +418,88 @@ def main():
         for name, macro in run["macros"].items():
             rows.append([name, macro["reads"], f"{macro['reads'] / run['cycles'] * megahertz:.2f}", macro["writes"],
                          f"{macro['writes'] / run['cycles'] * megahertz:.2f}", macro["same_writes"],
-                         dropped_writes(macro), macro["unused_forwarded"], macro["unused_sweep"],
-                         macro["unused_clear"], macro["unused_unchanged"], macro["unused_first"]])
-        print_table(f"Counts, {label} ({run['cycles']} cycles, {run['records']} records, {run['commands']} "
-                    f"commands, {run['sweeps']} sweep ops)",
-                    ["macro", "reads", "M/s", "writes", "M/s", "same", "droppable", "fwd", "sweep", "clear",
-                     "unchanged", "first"], rows)
+                         unchanged_kept(macro)])
+        rows.append(["all", sum(macro["reads"] for macro in run["macros"].values()), "",
+                     sum(macro["writes"] for macro in run["macros"].values()), "",
+                     sum(macro["same_writes"] for macro in run["macros"].values()),
+                     sum(unchanged_kept(macro) for macro in run["macros"].values())])
+        print_table(f"Counts, {label} ({run['cycles']} cycles, {run['records']} known and {run['unknown']} unknown "
+                    f"records, {run['commands']} commands, {run['sweeps']} sweep ops, {run['carries']} carries)",
+                    ["macro", "reads", "M/s", "writes", "M/s", "same", "unchanged kept"], rows)
 
-    # the sign-off figure against the per-access energies
-    run = runs["workload"]
+    # words written by each op, checked against the counts of every run
+    seen, enable_failures = check_enables(runs)
+    failures += enable_failures
+    workload = runs["workload"]
+    record_rate = workload["records"] / workload["seconds"]
     rows = []
-    totals = [0.0, 0.0, 0.0]
-    for name, macro in run["macros"].items():
-        table = outlines["base"]["macros"][name]["internal"]
-        weighted = weighted_power(groups, run, macro)
-        access = access_power(groups, run, macro)
-        totals = [totals[0] + table, totals[1] + weighted, totals[2] + access]
-        rows.append([name, f"{table:.4f}", f"{weighted:.4f}", f"{(weighted / table - 1) * 100:+.3f}",
-                     f"{access:.4f}", f"{access / table:.2f}"])
-    rows.append(["all", f"{totals[0]:.3f}", f"{totals[1]:.3f}", f"{(totals[1] / totals[0] - 1) * 100:+.3f}",
-                 f"{totals[2]:.3f}", f"{totals[2] / totals[0]:.2f}"])
-    print_table("Internal power of the macros, workload (mW)",
-                ["macro", "sign-off", "duty product", "diff %", "per access", "ratio"], rows)
+    for entry in ["first", "in_order", "carry", "duplicate", "reordered", "late", "unknown"] + HOST_OPS:
+        written, before = entry_words(entry)
+        if not written <= before:
+            fail(f"{entry}: the recipe writes {sorted(written - before)}, which release 1.3 did not")
+        marks = ["w" if name in written else "d" if name in before else "." for name in MACROS]
+        dropped = len(before - written)
+        energy = dropped * write_saving
+        rates = [f"{energy * record_rate * 1e-9:.2f}", f"{energy * LINE_RATE_RECORDS * 1e-9:.2f}"]
+        rows.append(["in_order, carry" if entry == "carry" else entry] + marks + [len(written), dropped, f"{energy:.1f}"]
+                    + (rates if entry not in HOST_OPS else ["-", "-"]) + [seen[entry]])
+    print_table(f"Words written by each op under the enables (w written, d dropped, . written by neither "
+                f"release); saving at {write_saving:.4f} pJ a dropped write, at the workload's "
+                f"{record_rate / 1e6:.2f} M records/s and at {LINE_RATE_RECORDS / 1e6:.1f} M records/s",
+                ["op"] + list(MACROS) + ["written", "dropped", "pJ", "mW, workload", "mW, line rate", "ops seen"],
+                rows)
 
-    # savings
-    for label, run in runs.items():
-        rows = []
-        sums = [0.0] * 5
-        for name, macro in run["macros"].items():
-            dropped = dropped_writes(macro)
-            remaining = macro["writes"] - dropped
-            write_saving = dropped * (write_energy - idle_energy) / (run["seconds"] * 1e9)
-            weighted_saving = weighted_power(groups, run, macro) - weighted_power(groups, run, macro, remaining)
-            unchanged = macro["unused_unchanged"] if name in COUNTER_MACROS else 0
-            counter_reads = (unchanged + macro["unused_forwarded"] + macro["unused_sweep"] + macro["unused_clear"]
-                             if name in COUNTER_MACROS else 0)
-            unchanged_saving = unchanged * (read_energy - idle_energy) / (run["seconds"] * 1e9)
-            read_saving = counter_reads * (read_energy - idle_energy) / (run["seconds"] * 1e9)
-            all_unused = unused_reads(macro) * (read_energy - idle_energy) / (run["seconds"] * 1e9)
-            values = [write_saving, weighted_saving, unchanged_saving, read_saving, all_unused]
-            sums = [total + value for total, value in zip(sums, values)]
-            rows.append([name, dropped] + [f"{value:.3f}" for value in values])
-        rows.append(["all", sum(dropped_writes(macro) for macro in run["macros"].values())]
-                    + [f"{value:.3f}" for value in sums])
-        print_table(f"Savings, {label} (mW)",
-                    ["macro", "dropped writes", "writes, per access", "writes, duty product",
-                     "unchanged counter reads", "counter reads after class", "every unused read"], rows)
-
-    # outlines after the planned change
-    run = runs["workload"]
-    rows = []
+    # sign-off's run against the counted workload
     for outline, signoff in outlines.items():
-        weighted_saving = sum(weighted_power(groups, run, macro)
-                              - weighted_power(groups, run, macro, macro["writes"] - dropped_writes(macro))
-                              for macro in run["macros"].values())
-        other = sum(value["switching"] + value["leakage"] for value in signoff["macros"].values())
-        access_before = sum(access_power(groups, run, macro) for macro in run["macros"].values()) + other
-        access_after = sum(access_power(groups, run, macro, macro["writes"] - dropped_writes(macro))
-                           for macro in run["macros"].values()) + other
-        rest = signoff["block"] - signoff["macro"]
-        rows.append([outline, "sign-off method", f"{signoff['macro']:.3f}", f"{signoff['macro'] - weighted_saving:.3f}",
-                     f"{signoff['block']:.3f}", f"{signoff['block'] - weighted_saving:.3f}"])
-        rows.append([outline, "per access", f"{access_before:.3f}", f"{access_after:.3f}",
-                     f"{rest + access_before:.3f}", f"{rest + access_after:.3f}"])
-    print_table("Macro and block power, workload, before and after the write gating (mW)",
-                ["outline", "charged", "macros", "macros after", "block", "block after"], rows)
+        other = []
+        for name, macro in workload["macros"].items():
+            read_duty = macro["reads"] / workload["cycles"]
+            write_duty = macro["writes"] / workload["cycles"]
+            if abs(signoff["macros"][name]["read_duty"] - read_duty) > DUTY_TOLERANCE:
+                fail(f"{outline}: sign-off's read duty of {name} is {signoff['macros'][name]['read_duty']:.6f}, "
+                     f"the counted workload's {read_duty:.6f}, so its power run is another workload")
+            if abs(signoff["macros"][name]["write_duty"] - write_duty) > DUTY_TOLERANCE:
+                other.append(name)
+        if other and not arguments.other_writes:
+            failures.append(f"{outline}: sign-off's write duties differ from the counts on {', '.join(other)}, so its "
+                            f"tables are of other write enables")
+        elif other:
+            print(f"\nNOTE {outline}: sign-off's write duties differ from the counts on {len(other)} of "
+                  f"{len(MACROS)} macros, so its tables are of other write enables and the figure checks the method "
+                  f"alone")
 
-    # the recipe's own enables, which keep some unchanged writes
-    for label, run in runs.items():
-        rows = []
-        sums = [0, 0, 0.0, 0.0]
-        for name, macro in run["macros"].items():
-            kept = recipe_writes(name, macro)
-            access_saving = access_power(groups, run, macro) - access_power(groups, run, macro, kept)
-            weighted_saving = weighted_power(groups, run, macro) - weighted_power(groups, run, macro, kept)
-            values = [macro["writes"] - dropped_writes(macro), kept, access_saving, weighted_saving]
-            sums = [total + value for total, value in zip(sums, values)]
-            rows.append([name, macro["writes"], values[0], kept, f"{access_saving:.3f}", f"{weighted_saving:.3f}"])
-        rows.append(["all", sum(macro["writes"] for macro in run["macros"].values()), sums[0], sums[1],
-                     f"{sums[2]:.3f}", f"{sums[3]:.3f}"])
-        print_table(f"Writes kept by the recipe's enables, {label} (saving in mW)",
-                    ["macro", "writes", "changing", "recipe", "saving, per access", "saving, duty product"], rows)
-
-    run = runs["workload"]
+    # macro and block power
     rows = []
+    figures = {}
     for outline, signoff in outlines.items():
-        kept = {name: recipe_writes(name, macro) for name, macro in run["macros"].items()}
-        weighted_saving = sum(weighted_power(groups, run, macro) - weighted_power(groups, run, macro, kept[name])
-                              for name, macro in run["macros"].items())
-        other = sum(value["switching"] + value["leakage"] for value in signoff["macros"].values())
-        access_before = sum(access_power(groups, run, macro) for macro in run["macros"].values()) + other
-        access_after = sum(access_power(groups, run, macro, kept[name])
-                           for name, macro in run["macros"].items()) + other
-        rest = signoff["block"] - signoff["macro"]
-        rows.append([outline, "sign-off method", f"{signoff['macro']:.3f}", f"{signoff['macro'] - weighted_saving:.3f}",
-                     f"{signoff['block']:.3f}", f"{signoff['block'] - weighted_saving:.3f}"])
-        rows.append([outline, "per access", f"{access_before:.3f}", f"{access_after:.3f}",
-                     f"{rest + access_before:.3f}", f"{rest + access_after:.3f}"])
-    print_table("Macro and block power, workload, before and after the recipe's enables (mW)",
-                ["outline", "charged", "macros", "macros after", "block", "block after"], rows)
+        internal = {"table": 0.0, "weighted": 0.0, "access": 0.0}
+        rest_of_macros = 0.0
+        for name, macro in workload["macros"].items():
+            internal["table"] += signoff["macros"][name]["internal"]
+            internal["weighted"] += weighted_power(groups, workload, macro)
+            internal["access"] += access_power(groups, workload, macro)
+            rest_of_macros += signoff["macros"][name]["switching"] + signoff["macros"][name]["leakage"]
+        per_access = internal["access"] + rest_of_macros
+        figures[outline] = signoff["block"] - signoff["macro"] + per_access
+        rows.append([outline, f"{signoff['block']:.3f}", f"{signoff['macro']:.3f}", f"{internal['table']:.3f}",
+                     f"{internal['weighted']:.3f}", f"{internal['access']:.3f}", f"{per_access:.3f}",
+                     f"{figures[outline]:.3f}", f"{goals[outline]:.1f}"])
+    print_table("Block power with each SRAM access charged once, workload (mW)",
+                ["outline", "sign-off block", "sign-off macros", "macro internal, sign-off",
+                 "duty product, counts", "per access, counts", "macros per access", "block figure", "goal"], rows)
 
-    # least saving: writes dropped per record, from the mixed run's classes
-    mixed = runs["mixed"]
-    record_rate = runs["workload"]["records"] / runs["workload"]["seconds"]
-    rows = []
-    for pattern in ("in_order", "first", "duplicate", "reordered", "in_order_loss"):
-        per_record = 0.0
-        measured = []
-        for name, macro in mixed["macros"].items():
-            source = "frame_end" if name.startswith("BYTES") else pattern
-            writes, same = macro["sources"].get(source, (0, 0))
-            if writes:
-                per_record += same / writes
-                measured.append(writes)
-        energy = per_record * (write_energy - idle_energy)
-        rows.append([pattern, min(measured) if measured else 0, f"{per_record:.2f}", f"{energy:.1f}",
-                     f"{energy * record_rate * 1e-9:.2f}", f"{energy * LINE_RATE_RECORDS * 1e-9:.2f}"])
-    print_table(f"Writes dropped per record, mixed run classes (workload rate {record_rate / 1e6:.2f} M records/s)",
-                ["class", "records", "dropped per record", "pJ per record", "mW at workload rate",
-                 "mW at line rate"], rows)
+    print()
+    for outline in outlines:
+        print(f"FIGURE sram_access_block_power_mw_{outline} {figures[outline]:.3f}")
+    for outline in outlines:
+        if figures[outline] > goals[outline]:
+            failures.append(f"sram_access_block_power_mw_{outline} {figures[outline]:.3f} mW is above the goal of "
+                            f"{goals[outline]:.1f} mW")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        sys.exit(1)
+    print("SRAM POWER PASS")
 
 
 if __name__ == "__main__":
