@@ -36,6 +36,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Release 1.3`_, rev                06f689c  OPEN, power     +1.143     0      +0.090     0         0          686,509
 `Release 1.3`_, extra DRC          06f689c  drc alone       \-         \-     \-         \-        0 and 0    \-
 `SRAM accesses`_                   f834557  study           \-         \-     \-         \-        \-         \-
+`SRAM accesses`_, 1.4 RTL          dc195d9  study           \-         \-     \-         \-        \-         \-
 `Bench for write gating`_          632351a  function        \-         \-     \-         \-        \-         \-
 `Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============

@@ -8,7 +8,8 @@ is planned that drops the writes that store the word already there. This
 record counts the accesses of each of the eleven macros in two bench runs of
 release 1.3 (06f689c), prices them with the macro's typical Liberty and works
 out what the change would save. The energies come from the typical Liberty
-alone, so every power figure here is an estimate.
+alone, so every power figure here is an estimate. The last section counts
+the RTL of release 1.4, which has the recipe's enables.
 
 Runs and counting
 -----------------
@@ -379,3 +380,171 @@ Not checked
   latency was looked at.
 - Power-up contents of the macros were not simulated. The sweep's writes are
   same-value here only because the model starts at zero.
+
+Release 1.4 RTL
+---------------
+
+The RTL of release 1.4 (d266638) writes a word only under the enables of the
+recipe. We counted three runs on it: the workload with seed 1 that sign-off
+takes its power from, the mixed run without a seed as in the sections above,
+and the forwarding run with its plusargs and seed 1. The forwarding run
+adds the late records that the other two lack, and byte counts that carry
+into the high word, because it preloads 16 counts just below a multiple of
+2^32. For the 1.3 side we counted a copy of the same RTL with the write
+enables of release 1.3 put back (``tests/cases/ungated_writes.patch``). Its
+logs equal those of the release 1.3 RTL (06f689c, counted with revision 2)
+line for line in all three runs, and its workload and mixed counts are those
+of the tables above.
+
+The harness now also counts, for each macro and op source, the ops that
+reach the macro's write stage, as well as the records of unknown streams and
+the carries out of the low byte word. ``scripts/sram_access_power.py`` holds
+the words that the recipe gives each op and fails when a run writes a word
+on more or fewer ops than that, or when no run has an op of some kind. It no
+longer prints the tables of the sections above, which came from it as it
+stood at cca1a5b. The commands, with ``RELEASE`` a clean clone of release
+1.3 and its build::
+
+    make sram-access-study BENCH_JOBS=3 SRAM_SIGNOFF=RELEASE/build/signoff SRAM_SIGNOFF_OTHER_WRITES=1
+    make sram-access-study-bad BENCH_JOBS=3 SRAM_SIGNOFF=RELEASE/build/signoff
+
+Counts
+~~~~~~
+
+Writes per macro, release 1.3 enables against release 1.4. Reads do not
+change (3,079 per macro in the workload, 4,701 and 4,655 in the mixed run,
+3,734 and 3,646 in the forwarding run).
+
+========  ========  ========  =======  =======  ==========  ==========
+Macro     Workload  Workload  Mixed    Mixed    Forwarding  Forwarding
+          1.3       1.4       1.3      1.4      1.3         1.4
+========  ========  ========  =======  =======  ==========  ==========
+SEQ       3,079     2,995     4,701    4,283    3,734       2,787
+FLAGS     3,079     2,995     4,701    4,283    3,734       2,787
+WIN0      3,079     3,041     4,701    4,327    3,734       3,037
+WIN1      3,079     3,041     4,701    4,327    3,734       3,037
+INORDER   3,079     2,995     4,701    4,283    3,734       2,787
+LOSS      3,079     2,962     4,701    4,145    3,734       2,703
+DUP       3,079     1,032     4,701    1,369    3,734       1,294
+REORDER   3,079     1,078     4,701    1,165    3,734       1,313
+LATE      3,079     1,032     4,701    1,121    3,734       1,440
+BYTES_LO  3,041     3,041     4,529    4,529    3,557       3,557
+BYTES_HI  3,041     1,032     4,529    1,121    3,557       1,079
+all       33,793    25,244    51,367   34,953   40,720      25,821
+========  ========  ========  =======  =======  ==========  ==========
+
+In the workload every macro gets exactly the writes that section *The
+recipe's enables* worked out from the op classes. Besides the sweep and the
+clears, 4,092 of the 25,244 writes still store the word already there: LOSS
+on 1,930 in-order records without a loss, WIN0 on 935 and WIN1 on 1,139
+records, and FLAGS on 88.
+
+Words written by each op
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record's row includes its frame end, which writes BYTES_LO every time and
+BYTES_HI only on a carry. A read's byte op writes neither word in either
+release. "Dropped" counts the writes that release 1.3 made and release 1.4
+does not, each worth 58.92 pJ. The rates are the workload's 2,009 records in
+78.49 us (25.60 M records/s) and the specification's worst case of
+minimum-size frames (59.5 M records/s). The last column gives the ops of
+each row in the three runs (for the carry, the frame ends that carried), and
+their writes all matched the row.
+
+===============  ====================================  =======  =====  =========  =========  =====
+Op               Words written                         Dropped  Saved  At 25.60   At 59.5    Ops
+                                                                (pJ)   M/s (mW)   M/s (mW)   seen
+===============  ====================================  =======  =====  =========  =========  =====
+first            SEQ, FLAGS, WIN0, WIN1, INORDER,      5        294.6  7.54       17.53      255
+                 BYTES_LO
+in order         SEQ, FLAGS, WIN0, WIN1, INORDER,      4        235.7  6.03       14.02      6,594
+                 LOSS, BYTES_LO
+in order, with   the same and BYTES_HI                 3        176.8  4.52       10.52      16
+a carry
+duplicate        DUP, BYTES_LO                         9        530.3  13.57      31.55      479
+reordered        WIN0, WIN1, REORDER, BYTES_LO         7        412.4  10.56      24.54      340
+late             LATE, BYTES_LO                        9        530.3  13.57      31.55      377
+unknown          none, and nothing is read             0        0      0          0          258
+read             none                                  9        530.3  \-         \-         253
+clear            all eleven                            0        0      \-         \-         59
+read-and-clear   all eleven                            0        0      \-         \-         85
+sweep            all eleven                            0        0      \-         \-         3,072
+===============  ====================================  =======  =====  =========  =========  =====
+
+So plain in-order traffic saves least under the recipe, four of eleven
+writes a record (DUP, REORDER, LATE and BYTES_HI). That is 235.7 pJ, or
+6.03 mW at the workload's record rate and 14.02 mW at 59.5 M records/s. A
+carry costs one of them back, but it comes once in 2^32 bytes of a stream,
+which is about 67 M minimum-size frames. This is less than the five writes
+of section *The least saving*, which assumed exact enables, because the
+recipe writes LOSS on every in-order record and FLAGS and the window words
+whether or not they change. Records of unknown streams touch no macro in either release. Host
+ops are paced by the host interface, so they have no rate here.
+
+Block figure, checked on release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block figure is sign-off's total, less its macro power, plus the
+macros charged per access (the internal power from the workload counts, and
+the switching and leakage of the macro rows of sign-off's table). The script
+fails when a figure is above its goal of 66.9 mW (base) or 67.3 mW (rev),
+which are the 66.2 and 66.6 mW of section *The recipe's enables* with 0.7 mW
+for the added gates and wire. It also fails when the macro rows do not add up
+to the report's macro power, or when sign-off's read duty of any macro
+differs from the counted workload, which would mean that its power run was
+another workload.
+
+The release 1.4 layouts have no sign-off run yet, so the figures below use
+the 1.3 tables with the 1.4 counts. They check the method only and are not
+figures of release 1.4, because the rest of the block is still that of
+release 1.3. Sign-off's write duties differ from the counts on every macro
+but BYTES_LO, which the script reports as a failure unless
+``SRAM_SIGNOFF_OTHER_WRITES=1`` is given.
+
+=======  ==============  ===============  =================  ============  ====
+Outline  Sign-off block  Sign-off macros  Macros per access  Block figure  Goal
+=======  ==============  ===============  =================  ============  ====
+base     44.232          17.924           39.887             66.195        66.9
+rev      44.655          17.926           39.888             66.618        67.3
+=======  ==============  ===============  =================  ============  ====
+
+In mW. The per-access internal power of the macros falls from 46.292 to
+39.875 mW, and the product of duties, which sign-off's method gives, from
+17.913 to 14.539 mW. Both differences (6.417 and 3.374 mW) agree with
+section *The recipe's enables* to within 0.001 mW, which is the enable and
+data pins that it left as they were. The figures of the release 1.4 layouts
+will come from ``make sram-access-study`` on the release run's own sign-off
+folders.
+
+The failing case
+~~~~~~~~~~~~~~~~
+
+``make sram-access-study-bad`` counts the three runs on the copy with the
+1.3 enables. With the 1.3 tables its write duties agree with sign-off's on
+all eleven macros, and its product of duties is sign-off's 17.913 mW. The
+script exits 1 with 99 failures of the enables and both figures over their
+goals::
+
+    FIGURE sram_access_block_power_mw_base 72.612
+    FIGURE sram_access_block_power_mw_rev 73.035
+    FAIL workload SEQ reordered: 46 writes for 46 ops, the enables give 0
+    FAIL workload DUP in_order: 1930 writes for 1930 ops, the enables give 0
+    FAIL forwarding BYTES_HI frame_end: 2494 writes for 2494 ops, the enables give 16
+    FAIL sram_access_block_power_mw_base 72.612 mW is above the goal of 66.9 mW
+    FAIL sram_access_block_power_mw_rev 73.035 mW is above the goal of 67.3 mW
+    the access study failed on the write enables of release 1.3, as expected
+
+Run on its own, the script also failed on a sign-off folder that was
+missing, a log without its op line, an unparsed source line, only one goal,
+the mixed log given as the workload (sign-off's read duty of SEQ 0.380923
+against 0.225847), and the workload alone, where no run has a duplicate, a
+late record, a record of an unknown stream or a carry.
+
+Not checked
+~~~~~~~~~~~
+
+- Every energy is still the typical Liberty's.
+- The block figures above rest on the 1.3 layouts and leave out the cells
+  and wire of the change. Only the release run's sign-off tables give them.
+- The mixed run is counted without a seed, as in the 1.3 study, so its
+  counts are not those of ``make bench``, which gives seed 1.
