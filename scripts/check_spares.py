@@ -131,6 +131,37 @@ class Design:
                 self.net_of[member] = name
 
 
+def read_taken(path):
+    """Rows of a change's list of spares: instance, pin and the net that the change puts the pin on,
+    either a driver's net of the start layout or a new net of its own."""
+    rows = []
+    seen = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 3:
+                raise DefError(f"{path}:{number}: not 'instance pin connection'")
+            instance, pin, connection = words
+            row = {"instance": instance, "pin": pin, "line": number, "net": None, "driver": None}
+            if connection.startswith("="):
+                if not re.fullmatch(r"\w+", connection[1:]):
+                    raise DefError(f"{path}:{number}: '{connection}' is no net name")
+                row["net"] = "gating_" + connection[1:]
+            elif re.fullmatch(r"\S+/\w+", connection):
+                row["driver"] = tuple(connection.rsplit("/", 1))
+            else:
+                raise DefError(f"{path}:{number}: '{connection}' is neither DRIVER/PIN nor =NAME")
+            if (instance, pin) in seen:
+                raise DefError(f"{path}:{number}: {instance} {pin} is listed on line {seen[(instance, pin)]} too")
+            seen[(instance, pin)] = number
+            rows.append(row)
+    if not rows:
+        raise DefError(f"{path}: no rows")
+    return rows
+
+
 def unit_of(name):
     plain = name.replace("\\", "")
     for prefix, unit in UNITS:
@@ -149,6 +180,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--kind", action="append", required=True, help="master=count of one cluster")
     parser.add_argument("--reach-um", type=float, required=True)
+    parser.add_argument("--taken", help="list of the spares that a change takes, with every pin it connects")
     args = parser.parse_args()
 
     kinds = {}
@@ -166,6 +198,12 @@ def main():
         design = Design(args.def_file, macros)
     except (OSError, DefError, ValueError, IndexError) as error:
         fault(f"{args.def_file}: {error}")
+        print(f"spare pool: FAIL ({len(faults)} faults)")
+        return 1
+    try:
+        rows = read_taken(args.taken) if args.taken else []
+    except (OSError, DefError) as error:
+        fault(str(error))
         print(f"spare pool: FAIL ({len(faults)} faults)")
         return 1
     components = design.components
@@ -204,6 +242,85 @@ def main():
     if not clusters:
         fault(f"{args.def_file} holds no spare cell")
 
+    # the change's list, with DEF names
+    plain = {name.replace("\\", ""): name for name in components}
+    listed = {}
+    listed_loads = {}
+    new_nets = {}
+    taken = {}
+    for row in rows:
+        where = f"{args.taken}:{row['line']}"
+        instance = plain.get(row["instance"])
+        if instance is None:
+            fault(f"{where}: no instance {row['instance']} in the DEF")
+            continue
+        master = components[instance]["master"]
+        pin = row["pin"]
+        output = pin in macros.get(master, {}).get("outputs", ())
+        if not output and pin not in macros.get(master, {}).get("inputs", ()):
+            fault(f"{where}: {row['instance']} ({master}) has no signal pin {pin}")
+            continue
+        if instance in spare_of and instance not in clusters[spare_of[instance]]["cells"]:
+            fault(f"{where}: {instance} is a tie cell, which a change does not take")
+            continue
+        if row["driver"]:
+            driver = plain.get(row["driver"][0])
+            driver_pin = row["driver"][1]
+            if output:
+                fault(f"{where}: output {row['instance']} {pin} is put on the net of another driver")
+                continue
+            if driver is None:
+                fault(f"{where}: no driver {row['driver'][0]} in the DEF")
+                continue
+            if driver_pin not in macros.get(components[driver]["master"], {}).get("outputs", ()):
+                fault(f"{where}: {row['driver'][0]} {driver_pin} is no output")
+                continue
+            # A spare gate's output drives nothing in the start layout, so only a flop's Q and
+            # a tie's output can be named as a driver.
+            if driver in spare_of and driver in clusters[spare_of[driver]]["cells"] and driver_pin != "Q":
+                fault(f"{where}: {row['driver'][0]} {driver_pin} drives no net before the change")
+                continue
+            row = dict(row, driver=(driver, driver_pin))
+            listed_loads.setdefault(row["driver"], set()).add((instance, pin))
+        elif output:
+            new_nets.setdefault(row["net"], []).append((instance, pin))
+        listed[(instance, pin)] = row
+        if instance in spare_of:
+            taken.setdefault(instance, []).append(pin)
+    for net in sorted({row["net"] for row in listed.values() if row["net"]}):
+        if len(new_nets.get(net, [])) != 1:
+            fault(f"{args.taken}: {len(new_nets.get(net, []))} listed outputs drive {net}, not one")
+
+    # every listed pin on the net that the list gives
+    for (instance, pin), row in sorted(listed.items()):
+        net = design.net_of.get((instance, pin))
+        if row["driver"]:
+            wanted = design.net_of.get(row["driver"])
+            driver = "/".join(row["driver"])
+            if wanted is None:
+                fault(f"{instance} {pin}: its driver {driver} is on no net")
+            elif net != wanted:
+                fault(f"{instance} {pin} is on {net or 'no net'}, not on {wanted} of {driver} as the list gives")
+        elif net != row["net"]:
+            fault(f"{instance} {pin} is on {net or 'no net'}, not on {row['net']} as the list gives")
+    for net, drivers in sorted(new_nets.items()):
+        if net not in design.members:
+            fault(f"the DEF has no net {net}")
+            continue
+        found = sorted(member for member in design.members[net] if is_driver(design, macros, *member))
+        if found != sorted(drivers):
+            names = ", ".join(f"{inst}/{pin}" for inst, pin in found) or "nothing"
+            fault(f"{net} is driven by {names}, not by {drivers[0][0]}/{drivers[0][1]} alone")
+        extra = [f"{inst}/{pin}" for inst, pin in design.members[net]
+                 if (inst, pin) not in listed and (inst, pin) not in drivers]
+        if extra:
+            fault(f"{net} also reaches {len(extra)} pins that the list does not put on it ({extra[0]})")
+
+    # A taken spare leaves its cluster incomplete.
+    taken_clusters = {}
+    for name in taken:
+        taken_clusters.setdefault(spare_of[name], []).append(name)
+
     # complete clusters and the spread of their cell centres
     complete = {}
     for key, cluster in sorted(clusters.items()):
@@ -211,6 +328,8 @@ def main():
                  for master, count in kinds.items() if cluster["counts"].get(master, 0) < count]
         if short:
             fault(f"cluster {key} is incomplete: {', '.join(short)}")
+            continue
+        if key in taken_clusters:
             continue
         centres = [components[name]["centre"] for name in cluster["cells"] + cluster["ties"]]
         if None in centres:
@@ -244,6 +363,7 @@ def main():
     # clusters: complete clusters within reach of any register of the unit; fewest: the
     # fewest within reach of one register, which bounds the change that any spot can take
     print(f"{'unit':10} {'registers':>9} {'clusters':>8} {'fewest':>6} {'worst_um':>9}  worst register")
+    farthest = (-1.0, None, None, None)
     for unit in sorted(units):
         worst = (-1.0, None, None)
         covering = set()
@@ -260,6 +380,8 @@ def main():
             if distance > args.reach_um:
                 beyond.append((distance, name, nearest))
         print(f"{unit:10} {len(units[unit]):9d} {len(covering):8d} {fewest:6d} {worst[0]:9.1f}  {worst[1]}")
+        if worst[0] > farthest[0]:
+            farthest = worst + (unit,)
         for distance, name, nearest in sorted(beyond, reverse=True)[:PRINTED_PER_UNIT]:
             fault(f"register {name} ({unit}) is {distance:.1f} um from the nearest complete cluster "
                   f"({nearest}), over {args.reach_um:g} um")
@@ -267,7 +389,7 @@ def main():
             fault(f"{len(beyond) - PRINTED_PER_UNIT} more registers of {unit} are over "
                   f"{args.reach_um:g} um from every complete cluster", len(beyond) - PRINTED_PER_UNIT)
 
-    # inputs of the spare cells, each on a tie of its own cluster
+    # inputs of the spare cells, each on a tie of its own cluster unless the change lists it
     clock_drivers = {}
     for key, cluster in sorted(clusters.items()):
         for name in sorted(cluster["cells"]):
@@ -275,6 +397,8 @@ def main():
             if macro is None:
                 continue
             for pin in sorted(macro["inputs"]):
+                if (name, pin) in listed:
+                    continue
                 net = design.net_of.get((name, pin))
                 if net is None:
                     fault(f"{name} {pin} is on no net")
@@ -304,15 +428,18 @@ def main():
                     fault(f"{name} {pin} is on {net}, which no tie-low cell of {key} drives")
 
         # Outputs are left open, but for a flop's Q, which may drive only the next scan data pin
-        # of its chain, or the scan_out port through buffers.
+        # of its chain, or the scan_out port through buffers, and the pins that the list puts on Q.
         for name in sorted(cluster["cells"]):
             macro = macros.get(components[name]["master"])
             for pin in sorted(macro["outputs"] if macro else ()):
+                if (name, pin) in listed:
+                    continue
                 net = design.net_of.get((name, pin))
                 if pin == "Q" and net:
                     others = [(inst, member_pin) for inst, member_pin in design.members[net] if (inst, member_pin) != (name, pin)]
                     wrong = [f"{inst}/{member_pin}" for inst, member_pin in others
-                             if not drives_scan_out(design, macros, inst, member_pin)]
+                             if not drives_scan_out(design, macros, inst, member_pin)
+                             and (inst, member_pin) not in listed_loads.get((name, pin), ())]
                     if wrong:
                         fault(f"{name} {pin} is on {net} with {len(wrong)} other pins that are no scan data input ({wrong[0]})")
                     if not others:
@@ -336,10 +463,22 @@ def main():
             if len(loads) > TIE_FANOUT:
                 fault(f"{tie} drives {len(loads)} pins on {net}, over {TIE_FANOUT}")
             for inst, load_pin in loads:
+                if (inst, load_pin) in listed_loads.get((tie, pin), ()):
+                    continue
                 macro = macros.get(components.get(inst, {}).get("master"))
                 if spare_of.get(inst) != key or inst not in cluster["cells"] or not macro \
                         or load_pin not in macro["inputs"]:
                     fault(f"{tie} drives {inst} {load_pin} on {net}, not a spare input of {key}")
+
+    # what the change takes, and the reach of the rest
+    if rows:
+        print(f"taken spares {len(taken)} in {len(taken_clusters)} clusters, which they leave incomplete:")
+        for key in sorted(taken_clusters):
+            names = " ".join(sorted(name[len(key) + 1:] for name in taken_clusters[key]))
+            print(f"  {key}: {names}")
+        distance, name, nearest, unit = farthest
+        print(f"farthest register {distance:.1f} um from the nearest complete cluster, against "
+              f"{args.reach_um:g} um: {name} ({unit}), {nearest}")
 
     # totals
     cells = [name for cluster in clusters.values() for name in cluster["cells"]]
@@ -360,6 +499,12 @@ def main():
         return 1
     print("spare pool: PASS")
     return 0
+
+
+def is_driver(design, macros, inst, pin):
+    if inst == "PIN":
+        return design.port_directions.get(pin) == "INPUT"
+    return pin in macros.get(design.components.get(inst, {}).get("master"), {}).get("outputs", ())
 
 
 def driver_of(design, macros, net):

@@ -5,24 +5,33 @@ CHECKS_DIR ?= $(BUILD)/checks
 .PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad gating-study
 
 # spare pool
-# A metal-only fix must find a complete cluster within 200 um of every register.
+# A metal-only fix must find a complete cluster within 200 um of every register. A change lists
+# the spares that it takes, with every pin that it connects, and a cluster with a taken cell no
+# longer counts as complete. A layout without a change has no list.
 SPARES_DEF ?= $(LAYOUT_DIR)/final.def
+SPARES_TAKEN ?= $(if $(ECO_OF),eco/write_gating_$(ECO_OF).txt)
 SPARE_REACH_UM ?= 200
 SPARE_KINDS ?= sg13g2_inv_1=2 sg13g2_nand2_1=2 sg13g2_nor2_1=2 sg13g2_and2_1=1 sg13g2_or2_1=1 sg13g2_xor2_1=1 \
 	sg13g2_mux2_1=1 sg13g2_a21oi_1=1 sg13g2_o21ai_1=1 sg13g2_buf_4=1 sg13g2_sdfrbpq_1=1
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 	$(addprefix --kind ,$(SPARE_KINDS)) --reach-um $(SPARE_REACH_UM)
 SPARES_BAD_DIR = $(CHECKS_DIR)/spares_bad
+SPARES_OUTLINE = $(if $(filter rev rev-eco,$(LAYOUT_VARIANT)),rev,base)
+SPARES_BAD_TAKEN = $(or $(SPARES_TAKEN),tests/cases/taken_spares_$(SPARES_OUTLINE).txt)
 
 check-spares:
-	$(CHECK_SPARES) $(SPARES_DEF)
+	$(CHECK_SPARES) $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN)) $(SPARES_DEF)
 
 # The check must fail on a copy with the pass_east clusters moved to the core's south-west
-# corner, a nand2 input off its tie and an inverter output on a signal net.
+# corner, a nand2 input off its tie, an inverter output on a signal net and an input of a taken
+# spare on another driver's net than the list gives. A layout without a change is first wired
+# as the example list of its outline in tests/cases gives.
 check-spares-bad:
 	mkdir -p $(SPARES_BAD_DIR)
-	python3 tests/cases/spare_faults.py $(SPARES_DEF) $(SPARES_BAD_DIR)/spare_faults.def
-	@if $(CHECK_SPARES) $(SPARES_BAD_DIR)/spare_faults.def > $(SPARES_BAD_DIR)/check.log 2>&1; then \
+	python3 tests/cases/spare_faults.py $(SPARES_DEF) $(SPARES_BAD_DIR)/spare_faults.def \
+		--taken $(SPARES_BAD_TAKEN) $(if $(SPARES_TAKEN),,--wire)
+	@if $(CHECK_SPARES) --taken $(SPARES_BAD_TAKEN) $(SPARES_BAD_DIR)/spare_faults.def \
+		> $(SPARES_BAD_DIR)/check.log 2>&1; then \
 		cat $(SPARES_BAD_DIR)/check.log; echo "the spare check passed a faulty pool"; exit 1; fi
 	@cat $(SPARES_BAD_DIR)/check.log
 	@grep -q '^FAIL register u_pass_through\.east_stage.* (pass_east) is [0-9.]* um from the nearest complete cluster' \
@@ -31,7 +40,9 @@ check-spares-bad:
 		|| { echo "the spare check missed the untied nand2 input"; exit 1; }
 	@grep -q '^FAIL spare_[a-z0-9_]*_inv_1_[0-9]* Y is on .* with [0-9]* other pins' $(SPARES_BAD_DIR)/check.log \
 		|| { echo "the spare check missed the joined inverter output"; exit 1; }
-	@echo "the spare check failed on all three faults, as expected"
+	@grep -q '^FAIL spare_[a-z0-9_]* [A-Z0-9_]* is on .*, not on .* of .* as the list gives' $(SPARES_BAD_DIR)/check.log \
+		|| { echo "the spare check missed the taken spare on the wrong net"; exit 1; }
+	@echo "the spare check failed on all four faults, as expected"
 
 # hand-off pin file
 # Both outlines of a later release are held to the pin files of release 1.1.
