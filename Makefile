@@ -18,7 +18,7 @@ RTL_FILES := rtl/hopak_pkg.sv $(filter-out rtl/hopak_pkg.sv,$(sort $(wildcard rt
 
 .PHONY: help
 help:
-	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds closure-report floorplan-picture routed-picture layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad xcheck xcheck-bad model signoff drc-extra handoff handoff-outline check-handoff-bad handoff-compare handoff-compare-bad check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad sram-access sram-access-study sram-access-study-bad gating-study reset-noise ci"
+	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds closure-report floorplan-picture routed-picture layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad xcheck xcheck-bad model signoff drc-extra handoff handoff-outline check-handoff-bad handoff-compare handoff-compare-bad check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad revision-map sram-access sram-access-study sram-access-study-bad gating-study reset-noise ci"
 	@echo "signoff and handoff cover both outlines; the other layout targets take LAYOUT_VARIANT=base (the default) or rev, and base-eco or rev-eco with ECO_PATCH"
 
 # continuous integration steps, called one by one from .ci/run
@@ -54,6 +54,12 @@ ci-revision:
 	$(MAKE) global-place check-floorplan check-pins check-pins-bad LAYOUT_VARIANT=rev
 	$(MAKE) equiv-base NETLIST=$(BUILD)/layout/rev/4_global_place.v
 
-# the ID revision field read from the synthesized netlist's constant cells
+# the ID revision field of the synthesized netlist, read at the pins that its own constant cells
+# drive, since synthesis names the multiplexer cells afresh
+CI_REVISION_MAP = $(BUILD)/checks/revision_map_synth.txt
+
 ci-revision-field:
-	$(MAKE) check-revision check-revision-bad REVISION_NETLIST=$(BUILD)/synth/hopak_sqt.v
+	mkdir -p $(dir $(CI_REVISION_MAP))
+	$(MAKE) revision-map REVISION_MAP_NETLISTS=$(BUILD)/synth/hopak_sqt.v REVISION_MAP=$(CI_REVISION_MAP) \
+		REVISION_MAP_SOURCE="the synthesized netlist"
+	$(MAKE) check-revision check-revision-bad REVISION_NETLIST=$(BUILD)/synth/hopak_sqt.v REVISION_MAP=$(CI_REVISION_MAP)

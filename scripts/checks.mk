@@ -2,7 +2,8 @@
 
 CHECKS_DIR ?= $(BUILD)/checks
 
-.PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad gating-study
+.PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad revision-map \
+	gating-study
 
 # spare pool
 # A metal-only fix must find a complete cluster within 200 um of every register. A change lists
@@ -67,24 +68,46 @@ check-pin-file-bad:
 	@echo "the pin file check failed on verdict_data[0], as expected"
 
 # ID revision field
+# Each bit is read at the multiplexer pin that the map gives and followed back through buffers
+# and inverters to a tie cell. The map in eco/ holds the pins of the routed 1.3 netlists, which a
+# metal change keeps. A netlist of a new synthesis names its cells afresh, so it takes a map made
+# from its own constant cells (revision-map).
 REVISION_NETLIST ?= $(LAYOUT_DIR)/final.v
 REVISION_PACKAGE ?= rtl/hopak_pkg.sv
-CHECK_REVISION = python3 scripts/check_revision.py --package $(REVISION_PACKAGE)
+REVISION_MAP ?= eco/revision_map.txt
+CHECK_REVISION = python3 scripts/check_revision.py --package $(REVISION_PACKAGE) --map $(REVISION_MAP) \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
 REVISION_BAD_DIR = $(CHECKS_DIR)/revision_bad
 
 check-revision:
 	$(CHECK_REVISION) $(REVISION_NETLIST)
 
-# The check must fail on a copy whose bit 1 reads from its other constant cell.
+# The check must fail on a copy whose bit 1 is read from a flop's output, and on one whose bit 0
+# passes one inverter more, each time on that bit alone.
 check-revision-bad:
 	mkdir -p $(REVISION_BAD_DIR)
-	python3 tests/cases/revision_fault.py $(REVISION_NETLIST) $(REVISION_BAD_DIR)/revision_fault.v
-	@if $(CHECK_REVISION) $(REVISION_BAD_DIR)/revision_fault.v > $(REVISION_BAD_DIR)/check.log 2>&1; then \
-		cat $(REVISION_BAD_DIR)/check.log; echo "the revision check passed a moved bit"; exit 1; fi
-	@cat $(REVISION_BAD_DIR)/check.log
-	@grep -q '^FAIL bit 1: reads [01] from u_' $(REVISION_BAD_DIR)/check.log \
-		|| { echo "the revision check failed, but not on bit 1"; exit 1; }
-	@echo "the revision check failed on bit 1, as expected"
+	python3 tests/cases/revision_fault.py $(REVISION_NETLIST) $(REVISION_MAP) $(REVISION_BAD_DIR)
+	@for fault in flop polarity; do \
+		if $(CHECK_REVISION) $(REVISION_BAD_DIR)/revision_$$fault.v > $(REVISION_BAD_DIR)/$$fault.log 2>&1; then \
+			cat $(REVISION_BAD_DIR)/$$fault.log; echo "the revision check passed the $$fault fault"; exit 1; fi; \
+		cat $(REVISION_BAD_DIR)/$$fault.log; \
+		grep -q '^revision field: FAIL (1 faults)' $(REVISION_BAD_DIR)/$$fault.log \
+			|| { echo "the revision check found more than the $$fault fault"; exit 1; }; \
+	done
+	@grep -q '^FAIL bit 1: .* leads to .*/Q, a sg13g2_s\?dfrbp' $(REVISION_BAD_DIR)/flop.log \
+		|| { echo "the revision check failed, but not on bit 1 from a flop"; exit 1; }
+	@grep -q "^FAIL bit 0: .* reads [01], the package's REVISION has [01]" $(REVISION_BAD_DIR)/polarity.log \
+		|| { echo "the revision check failed, but not on the value of bit 0"; exit 1; }
+	@echo "the revision check failed on bit 1 from a flop and on bit 0 inverted, as expected"
+
+# The map of eco/ was made from the routed netlists of release 1.3, which give the same pins, with
+# REVISION_MAP_SOURCE naming them for its header.
+REVISION_MAP_NETLISTS ?= $(BUILD)/layout/base/final.v $(BUILD)/layout/rev/final.v
+REVISION_MAP_SOURCE ?= the routed netlists of both outlines
+
+revision-map:
+	python3 scripts/revision_map.py $(REVISION_MAP_NETLISTS) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+		--source "$(REVISION_MAP_SOURCE)" --out $(REVISION_MAP)
 
 # write gating study
 # Plans the metal-only write gating of the SRAM words on a routed outline, times the nets it

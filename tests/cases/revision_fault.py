@@ -1,25 +1,45 @@
 #!/usr/bin/env python3
-"""Copies a hopak_sqt netlist with the loads of revision bit 1 moved to its other constant cell."""
+"""Writes two copies of a hopak_sqt netlist with an ID revision bit read wrongly at its multiplexer pin."""
 
+import os
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+from spare_wiring import netlist_instances, rewrite_netlist
+
+source, map_path, folder = sys.argv[1:4]
 with open(source) as file:
     text = file.read()
+pins = {}
+with open(map_path) as file:
+    for line in file:
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            pins.setdefault(int(words[0]), words[1].rsplit("/", 1))
+instances = netlist_instances(text)
+for bit in (0, 1):
+    name, pin = pins[bit]
+    if pin not in instances.get(name, {}).get("pins", {}):
+        sys.exit(f"{source}: {name}/{pin} of revision bit {bit} is not connected")
 
-# The two cells trade nets, which is what a metal change of the field does.
-cells = {}
-for cell, pin in (("u_high", "L_HI"), ("u_low", "L_LO")):
-    pattern = re.compile(rf"(\\u_host\.g_revision\[1\]\.u_bit\.{cell}\s+\(\s*\.{pin}\()([^()]*?)(\s*\))")
-    match = pattern.search(text)
-    if not match:
-        sys.exit(f"{source}: no {cell} of revision bit 1")
-    cells[cell] = (pattern, match.group(2))
-for cell, other in (("u_high", "u_low"), ("u_low", "u_high")):
-    pattern, _ = cells[cell]
-    text = pattern.sub(lambda m: m.group(1) + cells[other][1] + m.group(3), text, count=1)
+# bit 1 read from the output of a flop
+flop = next((name for name, cell in sorted(instances.items())
+             if re.match(r"sg13g2_s?dfrbp", cell["master"]) and cell["pins"].get("Q")), None)
+if flop is None:
+    sys.exit(f"{source}: no flop with a connected Q")
+name, pin = pins[1]
+instances[name]["pins"][pin] = instances[flop]["pins"]["Q"]
+with open(os.path.join(folder, "revision_flop.v"), "w") as file:
+    file.write(rewrite_netlist(text, instances, {name}, []))
+print(f"revision bit 1: {name}/{pin} moved to the net of {flop}/Q")
 
-with open(target, "w") as file:
-    file.write(text)
-print(f"revision bit 1: u_high now drives {cells['u_low'][1].strip()}, u_low {cells['u_high'][1].strip()}")
+# bit 0 through an inverter more than the field wants
+instances = netlist_instances(text)
+name, pin = pins[0]
+old = instances[name]["pins"][pin]
+instances[name]["pins"][pin] = "revision_fault_inverted"
+inverter = f" sg13g2_inv_1 revision_fault_inverter (.A({old}{' ' if old.startswith(chr(92)) else ''}),\n" \
+           "    .Y(revision_fault_inverted));\n"
+with open(os.path.join(folder, "revision_polarity.v"), "w") as file:
+    file.write(rewrite_netlist(text, instances, {name}, ["revision_fault_inverted"], inverter))
+print(f"revision bit 0: {name}/{pin} moved behind a new inverter on {old}")
