@@ -792,6 +792,17 @@ the reach of a complete cluster, a spare input is not tied, a spare gate's
 output is connected, or a spare flop is off the chains or off the ungated
 tree.
 
+A change made from the pool lists the spares that it takes, with one row for
+each pin that it connects (``SPARES_TAKEN``). A row gives an instance, a pin
+and the net that the change puts the pin on, either the net that a driver pin
+drives in the start layout (``u_bytes.count_write$_DFF_PP0_/Q``) or a new net
+(``=seq_write``, named ``gating_seq_write`` in the layout) that exactly one
+listed output drives. The check then holds every listed pin to the net of its
+row and the unlisted pins of a taken spare to the pool's rules, and it counts
+a cluster with a taken cell as incomplete. The reach that it reports after a
+change is therefore that of the clusters left whole, and it still fails
+above 200 um.
+
 The pool as placed in release 1.2 (``make check-spares`` on each routed
 outline). "Clusters" counts the complete clusters within reach of any
 register of the unit, "fewest" the fewest within reach of one register, and
@@ -1379,6 +1390,19 @@ from the final DEF of each outline): the tie-high of ID bit 1
 tie-high net of bit 1 would stay near the bound, but check_revision reads
 each bit from its own two cells, so it would need to read the field from the
 multiplexer's inputs instead.
+
+``check_revision.py`` now reads the field at those inputs. The pin of each
+bit comes from a map made from the loads of the field's constant cells in
+the routed 1.3 netlists (``make revision-map``), which give the same eight
+pins in both outlines, bit 0 at ``_18338_/A1``. The check follows the net at
+each pin back through buffers and inverters to a tie cell and counts the
+inversions, and a bit driven by anything else (a flop, another gate, a port
+or nothing) fails. On copies of both routed netlists in which
+``spare_host_35_inv_1_0`` / ``spare_host_24_inv_1_0`` drives ``_18338_/A1``
+from its own cluster's tie-low, it reads 0x03 and passes against ``8'd3``.
+The unchanged netlists read 0x02 and pass against ``8'd2``. A netlist from a
+new synthesis names the multiplexer cells afresh, so CI reads the synthesized
+netlist with a map made from its own constant cells.
 
 Checks of the recipe
 ^^^^^^^^^^^^^^^^^^^^
