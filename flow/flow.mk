@@ -132,6 +132,12 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/gds.py $(CELL_GDS) $(SRAM_
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
 		--top hopak_sqt --out $@ 2>&1 | tee $(LAYOUT_DIR)/final_gds.log
 
+# digest of an outline's GDS for the records
+.PHONY: gds-digest
+gds-digest:
+	@test -f $(LAYOUT_DIR)/final.gds || { echo "no GDS in $(LAYOUT_DIR)"; exit 1; }
+	@sha256sum $(LAYOUT_DIR)/final.gds
+
 # a small picture of the routed layout, drawn from the GDS and cut to eight colours
 ROUTED_PNG ?= $(LAYOUT_DIR)/hopak_sqt_routed.png
 routed-picture: $(LAYOUT_DIR)/final.gds

@@ -51,5 +51,10 @@ if empty:
 layers = sorted(f"{info.layer}/{info.datatype}" for info in layout.layer_infos())
 print(f"{args.top}: {len(used)} cells, {sum(1 for _ in top.each_inst())} instances, layers {' '.join(layers)}")
 
-layout.write(args.out)
+# GDS dates are written as zero, so two runs on one DEF give the same bytes and a digest
+# of the file can be reproduced.
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+layout.write(args.out, save)
 print(f"wrote {args.out}")
