@@ -222,9 +222,10 @@ check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-
 # out ([decks] in the shared settings) and this target runs the drc check alone with them, from
 # copies of the configurations that differ only in that key and a longer patience.
 EXTRA_DRC_DIR = $(BUILD)/extra-drc
-EXTRA_DRC_RUN_base = hopak_sqt.toml
-EXTRA_DRC_RUN_rev = hopak_sqt_rev.toml -D variant=rev
+EXTRA_DRC_RUN_base-eco = hopak_sqt.toml
+EXTRA_DRC_RUN_rev-eco = hopak_sqt_rev.toml -D variant=rev
 drc-extra: $(LAYOUT_DIR)/final.gds
+	@test -n "$(EXTRA_DRC_RUN_$(LAYOUT_VARIANT))" || { echo "drc-extra takes LAYOUT_VARIANT=base-eco or rev-eco"; exit 1; }
 	mkdir -p $(EXTRA_DRC_DIR)
 	sed -e 's/^extra_rules = false/extra_rules = true/' -e '1a patience = 4' signoff/hopak_sqt_block.toml \
 		> $(EXTRA_DRC_DIR)/hopak_sqt_block.toml
