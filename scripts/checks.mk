@@ -1,9 +1,11 @@
-# Spare pool, hand-off pin file and ID revision field of a routed outline
+# Spare pool, hand-off pin file, ID revision field and scan pattern grading
 
 CHECKS_DIR ?= $(BUILD)/checks
 
 .PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad revision-map \
 	gating-study
+.PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad gating-study \
+	scan-patterns-grade scan-patterns-bad
 
 # spare pool
 # A metal-only fix must find a complete cluster within 200 um of every register. A change lists
@@ -160,3 +162,57 @@ enable-slack:
 		SLACK_SPEF=$(ENABLE_SLACK_SIGNOFF)/parasitics/fast_1p32V_m40C.spef CELL_LIB=$(CELL_LIB_FAST) SRAM_LIB=$(SRAM_LIB_FAST) \
 		openroad -no_splash -threads 4 -exit scripts/report_enable_slack.tcl > $(ENABLE_SLACK_DIR)/hold_fast.log 2>&1
 	paste $(ENABLE_SLACK_DIR)/setup_slow.tsv $(ENABLE_SLACK_DIR)/hold_fast.tsv | cut -f 1,3,7 | column -t
+# scan pattern grading
+# The grader cuts the netlist at its scan flops and grades the stuck-at faults of every cell pin
+# with random patterns, 256 in shift and the rest in capture. The bar stands just under what the
+# 1.3 netlists reach (80.96% scan-stitched, 81.30% routed base, 81.36% routed revision).
+SCAN_PATTERNS_DIR ?= $(CHECKS_DIR)/scan_patterns
+SCAN_PATTERNS_PROGRAM := $(BUILD)/scan_patterns/scan_patterns
+SCAN_PATTERNS_COUNT ?= 32768
+SCAN_PATTERNS_THREADS ?= 2
+SCAN_PATTERNS_BAR ?= 80.5
+SCAN_PATTERNS_CHECKED ?= 8
+GRADE_SCAN = $(SCAN_PATTERNS_PROGRAM) --liberty $(CELL_LIB_SLOW) --macro-liberty $(SRAM_LIB_SLOW) \
+	--scan-enable scan_en --hold scan_mode=1 --hold rst_n=1 --hold axi_rst_n=1 --scan-in scan_in --scan-out scan_out \
+	--spare-prefix spare_ --stitch-log $(SCAN_STITCH_LOG) --threads $(SCAN_PATTERNS_THREADS)
+SCAN_PATTERNS_BAD_DIR = $(CHECKS_DIR)/scan_patterns_bad
+
+$(SCAN_PATTERNS_PROGRAM): scripts/scan_patterns.cpp
+	mkdir -p $(@D)
+	g++ -std=c++17 -O2 -pthread -Wall -Wextra -o $@ $<
+
+# It also writes the first patterns and a sample of its faults for the capture check.
+scan-patterns-grade: $(SCAN_PATTERNS_PROGRAM)
+	rm -rf $(SCAN_PATTERNS_DIR)
+	mkdir -p $(SCAN_PATTERNS_DIR)
+	set -o pipefail; $(GRADE_SCAN) --netlist $(SCAN_NETLIST) --patterns $(SCAN_PATTERNS_COUNT) \
+	  --min-coverage $(SCAN_PATTERNS_BAR) --self-check 500 --report $(SCAN_PATTERNS_DIR)/undetected.txt \
+	  --capture-check $(SCAN_PATTERNS_DIR)/scan_patterns.svh --capture-check-patterns $(SCAN_PATTERNS_CHECKED) \
+	  --fault-sample $(SCAN_PATTERNS_DIR)/fault_sample.txt --fault-sample-count 2 | tee $(SCAN_PATTERNS_DIR)/grade.log
+
+# The grader must refuse a copy with an unknown cell, one with a gate that feeds itself and one
+# with a flop cut out of chain SCAN_BAD_CHAIN, and must fail a bar that its patterns do not reach.
+scan-patterns-bad: $(SCAN_PATTERNS_PROGRAM)
+	rm -rf $(SCAN_PATTERNS_BAD_DIR)
+	mkdir -p $(SCAN_PATTERNS_BAD_DIR)
+	python3 tests/cases/netlist_fault.py $(SCAN_NETLIST) $(SCAN_PATTERNS_BAD_DIR)/unknown_cell.v unknown-cell
+	python3 tests/cases/netlist_fault.py $(SCAN_NETLIST) $(SCAN_PATTERNS_BAD_DIR)/loop.v loop
+	python3 tests/cases/scan_chain_fault.py $(SCAN_NETLIST) $(SCAN_PATTERNS_BAD_DIR)/cut_chain.v $(SCAN_BAD_CHAIN)
+	@for copy in unknown_cell loop cut_chain; do \
+	  if $(GRADE_SCAN) --netlist $(SCAN_PATTERNS_BAD_DIR)/$$copy.v --patterns 64 > $(SCAN_PATTERNS_BAD_DIR)/$$copy.log 2>&1; then \
+	    cat $(SCAN_PATTERNS_BAD_DIR)/$$copy.log; echo "the grader passed $$copy.v"; exit 1; fi; \
+	  tail -n 1 $(SCAN_PATTERNS_BAD_DIR)/$$copy.log; \
+	done
+	@grep -q '^FAIL .*: cell sg13g2_nand2_9 of .* is in no Liberty file' $(SCAN_PATTERNS_BAD_DIR)/unknown_cell.log \
+		|| { echo "the grader failed, but not on the unknown cell"; exit 1; }
+	@grep -q '^FAIL combinational loop through 1 gates' $(SCAN_PATTERNS_BAD_DIR)/loop.log \
+		|| { echo "the grader failed, but not on the loop"; exit 1; }
+	@grep -q '^FAIL 1 scan flops are on no chain' $(SCAN_PATTERNS_BAD_DIR)/cut_chain.log \
+		|| { echo "the grader failed, but not on the cut chain"; exit 1; }
+	@if $(GRADE_SCAN) --netlist $(SCAN_NETLIST) --patterns 64 --shift-patterns 64 --min-coverage 99 \
+		> $(SCAN_PATTERNS_BAD_DIR)/bar.log 2>&1; then \
+		cat $(SCAN_PATTERNS_BAD_DIR)/bar.log; echo "the grader passed a bar of 99%"; exit 1; fi
+	@tail -n 1 $(SCAN_PATTERNS_BAD_DIR)/bar.log
+	@grep -q '^FAIL stuck-at coverage [0-9.]*% is below the bar of 99.00%' $(SCAN_PATTERNS_BAD_DIR)/bar.log \
+		|| { echo "the grader failed, but not on the bar"; exit 1; }
+	@echo "the grader failed on the unknown cell, the loop, the cut chain and the bar, as expected"
