@@ -1,4 +1,4 @@
-# Scan shift and four-state checks in Poppy
+# Scan shift, scan capture and four-state checks in Poppy
 
 CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_THREADS ?= 4
@@ -8,7 +8,7 @@ CHECK_CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/s
 CHECK_SRAM_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	tb/sram_macro_model.sv
 
-.PHONY: scan-shift scan-shift-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad
+.PHONY: scan-shift scan-shift-bad scan-patterns xcheck xcheck-rtl xcheck-netlist xcheck-bad
 
 # copy into the run folder, refusing a netlist cut short by a rewrite in progress
 define checks_copy
@@ -34,9 +34,13 @@ SCAN_STITCH_LOG ?= $(SCAN_LAYOUT_DIR)/5_scan_stitch.log
 SCAN_BAD_CHAIN ?= 5
 
 # The SRAMs sit on no chain, so they are port-only stubs cut from the kit's model.
-define scan_shift_inputs
+define sram_stub
 	sed -n '/^module/,/^`ifdef FUNCTIONAL/p' $(KIT_REF)/sg13g2_sram/verilog/$(SRAM_MACRO).v | sed '$$d' > $(1)/sram_stub.v
 	echo endmodule >> $(1)/sram_stub.v
+endef
+
+define scan_shift_inputs
+	$(call sram_stub,$(1))
 	sed -n 's/^chain \([0-9]*\): \([0-9]*\) flops.*/+chain_length_\1=\2/p' $(1)/stitch.log > $(1)/lengths.f
 	echo "+scan_flops=$$(grep -c '^ *sg13g2_sdf' $(1)/netlist.v)" >> $(1)/lengths.f
 	printf '%s\n' -nospecify $(CHECK_CELL_MODELS) $(1)/sram_stub.v $(1)/netlist.v tests/scan_shift_tb.sv -f $(1)/lengths.f > $(1)/files.f
@@ -73,6 +77,47 @@ scan-shift-bad:
 	grep -q "chain $(SCAN_BAD_CHAIN): stitch reports $$length flops, pattern out after $$((length - 1)) cycles" \
 	  $(CHECKS_DIR)/scan_shift_bad/sim.log || { echo "the scan shift failed, but not on chain $(SCAN_BAD_CHAIN)"; exit 1; }
 	@echo "the scan shift failed on chain $(SCAN_BAD_CHAIN), as expected"
+
+# scan patterns
+# After grading, the first patterns are loaded through the chains, captured with one edge and
+# unloaded in Poppy, and every known bit must match the grader's. Each sampled fault is then tied
+# into a copy of the netlist: a detected one must fail the same run at the pattern that the grader
+# found first, and an undetected one must pass it.
+SCAN_CAPTURE_FILES = -nospecify $(CHECK_CELL_MODELS) $(SCAN_PATTERNS_DIR)/sram_stub.v +incdir+$(SCAN_PATTERNS_DIR)
+
+# run folder, netlist
+define scan_capture_files
+printf '%s\n' $(SCAN_CAPTURE_FILES) $(2) tests/scan_capture_tb.sv > $(1)/files.f
+endef
+
+scan-patterns: scan-patterns-grade
+	$(call sram_stub,$(SCAN_PATTERNS_DIR))
+	mkdir -p $(SCAN_PATTERNS_DIR)/capture
+	$(call scan_capture_files,$(SCAN_PATTERNS_DIR)/capture,$(SCAN_NETLIST))
+	$(call checks_run,$(SCAN_PATTERNS_DIR)/capture,scan_capture_tb,$(SCAN_PATTERNS_DIR)/capture/files.f)
+	@grep -E '^(unknown:|[0-9]+ patterns:|SCAN CAPTURE|ERROR)' $(SCAN_PATTERNS_DIR)/capture/sim.log || true
+	@if [ "$$(cat $(SCAN_PATTERNS_DIR)/capture/sim.exit)" = 0 ] && grep -qx 'SCAN CAPTURE PASS' $(SCAN_PATTERNS_DIR)/capture/sim.log; then \
+	  echo "scan capture of $(SCAN_PATTERNS_CHECKED) patterns on $(SCAN_NETLIST): pass, $$(cat $(SCAN_PATTERNS_DIR)/capture/sim.seconds) s"; \
+	else \
+	  echo "scan capture on $(SCAN_NETLIST): FAIL, see $(SCAN_PATTERNS_DIR)/capture/sim.log"; exit 1; \
+	fi
+	@grep -q ' detected [0-9]*$$' $(SCAN_PATTERNS_DIR)/fault_sample.txt && grep -q ' undetected -$$' $(SCAN_PATTERNS_DIR)/fault_sample.txt \
+	  || { echo "the fault sample lacks a detected or an undetected fault"; exit 1; }
+	@number=0; while read -r instance pin value expect pattern; do \
+	  number=$$((number + 1)); run=$(SCAN_PATTERNS_DIR)/fault_$$number; mkdir -p $$run; \
+	  python3 tests/cases/stuck_at_fault.py $(SCAN_NETLIST) $$run/netlist.v "$$instance" $$pin $$value > /dev/null || exit 1; \
+	  $(call scan_capture_files,$$run,$$run/netlist.v); \
+	  $(CHECKS_SIM) -f $$run/files.f --top scan_capture_tb > $$run/sim.log 2>&1; status=$$?; \
+	  first=$$(sed -n 's/.*mismatch: pattern \([0-9]*\) .*/\1/p' $$run/sim.log | head -n 1); \
+	  if [ $$expect = detected ] && [ $$status != 0 ] && [ "$$first" = "$$pattern" ]; then \
+	    echo "$$instance $$pin stuck-at $$value: fails at pattern $$first, as graded"; \
+	  elif [ $$expect = undetected ] && [ $$status = 0 ] && grep -qx 'SCAN CAPTURE PASS' $$run/sim.log; then \
+	    echo "$$instance $$pin stuck-at $$value: passes, as graded"; \
+	  else \
+	    echo "$$instance $$pin stuck-at $$value: graded $$expect at pattern $$pattern, simulated exit $$status" \
+	      "with the first mismatch at pattern $${first:-none}, see $$run/sim.log"; exit 1; \
+	  fi; \
+	done < $(SCAN_PATTERNS_DIR)/fault_sample.txt
 
 # four-state check after reset
 XCHECK_NETLIST ?= $(SYNTH_NETLIST)
