@@ -623,6 +623,13 @@ the reset trees were built, the reset nets grew to 28 buffers in series in the
 base and 23 in the revision, and in shift mode ``axi_rst_n`` reached its
 flops of the revision 7.85 ns after the pin (*Closure hardening*).
 
+``make scan-patterns`` grades the stuck-at faults of a netlist with random
+scan patterns. The netlist is cut at the scan flops, with ``scan_mode`` at
+1, both resets released and the SRAM outputs unknown, and the target fails
+below the bar that ``SCAN_PATTERNS_BAR`` sets. Random patterns miss most of
+the faults in the signature searches, whose compare of the 32-bit magic
+they almost never match (*Scan patterns* in ``runs/``).
+
 Tie cells
 ---------
 

@@ -39,6 +39,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `SRAM accesses`_, 1.4 RTL          dc195d9  study           \-         \-     \-         \-        \-         \-
 `Bench for write gating`_          632351a  function        \-         \-     \-         \-        \-         \-
 `Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
+`Scan patterns`_                   ff29051  stuck-at grade  \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -60,6 +61,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _SRAM accesses: sram-access-study.rst
 .. _Bench for write gating: bench-for-gating.rst
 .. _Reset tree noise: reset-noise.rst
+.. _Scan patterns: scan-patterns.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
@@ -68,7 +70,7 @@ on the final database, with its own extraction.
 
 The testbench, coverage and mutant figures are in `Testbench, coverage and
 mutants <verification.rst>`_, and those of the bench extended for write
-gating in `Bench for write gating`_. The two studies change no layout: they
-count and time the routed layouts of release 1.3. ``signoff.csv`` is written by ``signoff run
+gating in `Bench for write gating`_. The three studies change no layout: they
+count, time and grade the routed layouts of release 1.3. ``signoff.csv`` is written by ``signoff run
 --record`` and holds the main figures of the last whole sign-off, which later
 runs are compared with.
