@@ -291,13 +291,21 @@ check-pins-bad: $(LAYOUT_DIR)/$(PLACED_STAGE).odb
 	@echo "the pin check failed on the moved pin, as expected"
 
 # hand-off views of both outlines
-.PHONY: handoff handoff-outline
+.PHONY: handoff handoff-outline check-handoff-bad handoff-compare handoff-compare-bad
 handoff:
-	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) handoff-outline LAYOUT_VARIANT=$$variant || exit 1; done
+	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) handoff-outline LAYOUT_VARIANT=$$variant-eco || exit 1; done
+
+# The release's views come from the metal-only change of each outline, so with LAYOUT_VARIANT=base
+# or rev the hand-off targets run again on base-eco or rev-eco. The views go into a folder named
+# by the outline alone, as in earlier releases.
+ifeq ($(ECO_OF),)
+handoff-outline check-handoff-bad handoff-compare handoff-compare-bad:
+	$(MAKE) --no-print-directory $@ LAYOUT_VARIANT=$(LAYOUT_VARIANT)-eco
+else
 
 # hand-off views of a routed outline: GDS, abstract, timing models and parasitics at slow and
 # fast, netlist, constraints of each mode and the pin file, then each opened again
-HANDOFF_DIR ?= $(BUILD)/handoff/$(LAYOUT_VARIANT)
+HANDOFF_DIR ?= $(BUILD)/handoff/$(ECO_OF)
 HANDOFF_ENV = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
 handoff-outline: $(LAYOUT_DIR)/final.gds
 	rm -rf $(HANDOFF_DIR)
@@ -320,7 +328,6 @@ handoff-outline: $(LAYOUT_DIR)/final.gds
 
 # The check must fail on views whose fast SPEF is a copy of the slow one.
 HANDOFF_BAD_DIR = $(HANDOFF_DIR)-bad
-.PHONY: check-handoff-bad
 check-handoff-bad: handoff-outline
 	rm -rf $(HANDOFF_BAD_DIR)
 	mkdir -p $(HANDOFF_BAD_DIR)
@@ -336,11 +343,10 @@ check-handoff-bad: handoff-outline
 # The models of one outline timed at slow and fast against a sign-off run's own paths, a few
 # ports of each interface, with the routed block timed flat on sign-off's constraints and
 # parasitics beside them. It fails when the model, or both others, have no path for a port.
-COMPARE_SIGNOFF_DIR ?= $(BUILD)/signoff/hopak_sqt-$(LAYOUT_VARIANT)
+COMPARE_SIGNOFF_DIR ?= $(BUILD)/signoff/hopak_sqt-$(ECO_OF)
 COMPARE_PORTS ?= mac0_tdata[5] mac3_tvalid tx_in_data[0] tx_in_data[255] tx_out_data[0] tx_out_data[255] \
 	verdict_valid verdict_data[47] s_axi_bready s_axi_wdata[0] s_axi_rdata[0] s_axi_bvalid
 COMPARE_DIR ?= $(HANDOFF_DIR)/compare
-.PHONY: handoff-compare handoff-compare-bad
 handoff-compare:
 	@test -f $(HANDOFF_DIR)/hopak_sqt_slow.lib -a -f $(HANDOFF_DIR)/hopak_sqt_fast.lib || { echo "no timing models in $(HANDOFF_DIR)"; exit 1; }
 	@test -d $(COMPARE_SIGNOFF_DIR)/timing/func || { echo "no functional timing in $(COMPARE_SIGNOFF_DIR)"; exit 1; }
@@ -364,6 +370,7 @@ handoff-compare-bad:
 	@cat $(COMPARE_DIR)-bad.log
 	@grep -q '^scan_mode .* missing' $(COMPARE_DIR)-bad.log
 	@echo "the comparison failed on scan_mode, as expected"
+endif
 
 # macro clock offsets, read paths, input setup and hold, hold cells on macro inputs, and the
 # scan enable and reset trees of the routed block
