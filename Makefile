@@ -18,7 +18,7 @@ RTL_FILES := rtl/hopak_pkg.sv $(filter-out rtl/hopak_pkg.sv,$(sort $(wildcard rt
 
 .PHONY: help
 help:
-	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds closure-report floorplan-picture routed-picture gds-digest layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad scan-patterns scan-patterns-bad xcheck xcheck-bad model signoff drc-extra handoff handoff-outline check-handoff-bad handoff-compare handoff-compare-bad check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad revision-map sram-access sram-access-study sram-access-study-bad gating-study reset-noise ci"
+	@echo "targets: bench bench-four-state synth equiv floorplan global-place place global-route clock-tree route gds closure-report floorplan-picture routed-picture gds-digest layout-reports layout-picture check-floorplan check-floorplan-bad check-pins check-pins-bad scan-shift scan-shift-bad scan-patterns scan-patterns-bad xcheck xcheck-bad model signoff drc-extra handoff handoff-outline check-handoff-bad handoff-compare handoff-compare-bad check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad revision-map sram-access sram-access-study sram-access-study-bad gating-study reset-noise ci release-1.3-handoff handoff-release-compare handoff-release-compare-bad"
 	@echo "signoff and handoff cover both outlines; the other layout targets take LAYOUT_VARIANT=base (the default) or rev, and base-eco or rev-eco with ECO_PATCH"
 	@echo "the hand-off targets of one outline run on its metal-only change, base-eco or rev-eco, and write build/handoff/base or rev"
 

@@ -372,6 +372,44 @@ handoff-compare-bad:
 	@echo "the comparison failed on scan_mode, as expected"
 endif
 
+# Release 1.3's views, written in its own worktree by its own scripts from its routed layouts,
+# which are first held to the release's digests
+RELEASE_13_HANDOFF = $(RELEASE_13_DIR)/build/handoff
+.PHONY: release-1.3-handoff handoff-release-compare handoff-release-compare-bad
+release-1.3-handoff: release-1.3-base release-1.3-rev
+	cd $(RELEASE_13_DIR) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) handoff LAYOUT_THREADS=$(LAYOUT_THREADS)
+
+# The views of both outlines against release 1.3's. The abstract and the pin file must keep
+# every pin, shape and obstruction, and the models every port and pin capacitance. Arcs that
+# move by more than a picosecond are listed, and the netlist's changes summed up.
+HANDOFF_RELEASE_DIR ?= $(BUILD)/handoff
+handoff-release-compare:
+	@status=0; for outline in $(SIGNOFF_VARIANTS); do \
+		$(PYTHON_EXE) flow/handoff_release_compare.py --old $(RELEASE_13_HANDOFF)/$$outline \
+			--new $(HANDOFF_RELEASE_DIR)/$$outline --outline $$outline --old-release 1.3 --new-release 1.4 \
+			> $(HANDOFF_RELEASE_DIR)/release_compare_$$outline.log 2>&1 || status=1; \
+		cat $(HANDOFF_RELEASE_DIR)/release_compare_$$outline.log; echo; \
+	done; \
+	for outline in $(SIGNOFF_VARIANTS); do \
+		grep -h '^VERDICT' $(HANDOFF_RELEASE_DIR)/release_compare_$$outline.log || { echo "$$outline: no verdict"; status=1; }; \
+	done; exit $$status
+
+# The comparison must fail on a copy of release 1.3's base views with verdict_data[0] one track
+# east in the abstract and mac3_tvalid renamed in the slow model, against the views it came from.
+HANDOFF_RELEASE_BAD_DIR = $(HANDOFF_RELEASE_DIR)/release_compare_bad
+handoff-release-compare-bad:
+	rm -rf $(HANDOFF_RELEASE_BAD_DIR)
+	$(PYTHON_EXE) tests/cases/handoff_faults.py $(RELEASE_13_HANDOFF)/base $(HANDOFF_RELEASE_BAD_DIR)
+	@if $(PYTHON_EXE) flow/handoff_release_compare.py --old $(RELEASE_13_HANDOFF)/base --new $(HANDOFF_RELEASE_BAD_DIR) \
+		--outline base --old-release 1.3 --new-release faults > $(HANDOFF_RELEASE_BAD_DIR)/compare.log 2>&1; then \
+		cat $(HANDOFF_RELEASE_BAD_DIR)/compare.log; echo "the comparison passed a moved pin and a renamed port"; exit 1; fi
+	@grep -E '^(FAIL|VERDICT)' $(HANDOFF_RELEASE_BAD_DIR)/compare.log
+	@grep -q '^FAIL pin verdict_data\[0\]: shapes differ' $(HANDOFF_RELEASE_BAD_DIR)/compare.log \
+		|| { echo "the comparison failed, but not on verdict_data[0]"; exit 1; }
+	@grep -q '^FAIL pin mac3_tvalid is missing from the faults model' $(HANDOFF_RELEASE_BAD_DIR)/compare.log \
+		|| { echo "the comparison failed, but not on mac3_tvalid"; exit 1; }
+	@echo "the comparison failed on the moved pin and the renamed port, as expected"
+
 # macro clock offsets, read paths, input setup and hold, hold cells on macro inputs, and the
 # scan enable and reset trees of the routed block
 # Added cells of the routed layout: tie cells by the pins they hold, the scan enable and
