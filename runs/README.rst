@@ -39,7 +39,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `SRAM accesses`_, 1.4 RTL          dc195d9  study           \-         \-     \-         \-        \-         \-
 `Bench for write gating`_          632351a  function        \-         \-     \-         \-        \-         \-
 `Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
-`Scan patterns`_                   ff29051  stuck-at grade  \-         \-     \-         \-        \-         \-
+`Scan patterns`_                   770add2  stuck-at grade  \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
