@@ -40,6 +40,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Bench for write gating`_          632351a  function        \-         \-     \-         \-        \-         \-
 `Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
 `Scan patterns`_                   770add2  stuck-at grade  \-         \-     \-         \-        \-         \-
+`Hand-off of release 1.4`_         97c6f05  hand-off views  \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -62,6 +63,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Bench for write gating: bench-for-gating.rst
 .. _Reset tree noise: reset-noise.rst
 .. _Scan patterns: scan-patterns.rst
+.. _Hand-off of release 1.4: handoff-1.4.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
