@@ -668,7 +668,9 @@ that the bench must fail.
      - Classify run, full streams cleared: every counter and the byte count
        nonzero with sequence 0 in each of the four classes, then CLEAR and
        READ, READ_CLEAR and READ, and the next record FIRST. Faults
-       ``gate_host_clear`` and ``gate_read_clear``.
+       ``enable_state_clear``, ``enable_window_clear`` and the clear term of
+       each counter word (``enable_in_order_clear`` to
+       ``enable_late_clear``).
    * - G2
      - The sweep op is classed against whatever the macros hold: state left
        by a core reset in mid-traffic, power-up contents or writes made while
@@ -678,9 +680,13 @@ that the bench must fail.
      - The sweep counts as a clear for every enable (G1).
      - Core reset run, full streams in all four classes reset in mid-traffic
        and read as zero; registers run, started from random registers and
-       memories and reading 25 streams after TRACKING. Fault ``gate_sweep``.
-       The simulator puts the same random word at every address of a memory,
-       so the random start does not vary the contents between streams.
+       memories and reading 25 streams after TRACKING. The clear faults of
+       G1, since the sweep sets the same clear term. The simulator puts the
+       same random word at every address of a memory, so the random start
+       does not vary the contents between streams. At the bench's seed the
+       low byte word starts with bit 31 set, so the fault
+       ``enable_bytes_high_sweep_leg`` is not caught and stands as an open
+       item.
    * - G3
      - The counters are written a stage after the state words, while the
        registered class lines up with the state write. By the counter write
@@ -691,7 +697,7 @@ that the bench must fail.
        verdict register's class field lines up with.
      - Forwarding run: one record a cycle whose class changes every cycle, on
        one stream and on two to four streams, with every counter checked.
-       Fault ``gate_next_class``.
+       Fault ``enable_counter_next_class``.
    * - G4
      - A cheap term such as "in order and fill below 64" skips the write that
        takes the fill to 64. On one stream, sequences 0 to 9, then 100, then
@@ -701,7 +707,7 @@ that the bench must fail.
      - FLAGS is written whenever any of its fields changes.
      - Classify run, that sequence with the records six cycles apart,
        checked at the loss counter and the fill. Fault
-       ``gate_flags_fill_limit``.
+       ``enable_flags_fill_limit``.
    * - G5
      - No existing net says that the low byte word carried. A term built from
        the count read from the macro misses the carry of a forwarded count,
@@ -712,12 +718,19 @@ that the bench must fail.
      - Forwarding run: byte counts preloaded near 2^32 through the memory
        model, frame ends of one stream from four ports one to four cycles
        apart with the carry on the first to the fourth, then READ_CLEAR and
-       READ. Fault ``gate_bytes_high_carry``.
+       READ. Faults ``enable_bytes_high_read_carry``,
+       ``enable_bytes_high_op_term``, ``enable_bytes_high_clear_leg`` and
+       ``enable_bytes_high_carry_alone``. Every preloaded high word is 3, so
+       no carry starts from an even high word, and the fault
+       ``enable_bytes_high_wrong_bit`` stands as an open item.
 
-The counter words are also covered one by one: the faults
-``gate_in_order_word``, ``gate_duplicate_word``, ``gate_reordered_word``,
-``gate_late_word`` and ``gate_loss_word`` each drop one word's write on the
-records that change it, and the bench fails on each.
+The words are also covered one by one. The faults
+``enable_in_order_class``, ``enable_loss_class``, ``enable_duplicate_class``,
+``enable_reordered_class`` and ``enable_late_class`` each enable one counter
+word on a wrong class, ``enable_in_order_first`` leaves FIRST out of the
+in-order word, and ``enable_state_first``, ``enable_window_first`` and
+``enable_window_reordered`` leave a class out of the state and window
+enables. The bench fails on each.
 
 Review of the metal-only write gating plan
 ------------------------------------------
@@ -768,9 +781,11 @@ between the plan's parts.
        recipe replaces, so they no longer apply to the gated RTL, and nothing
        would tie the locked bench to mistakes in the new enable terms.
      - high
-     - A new set of faults against the gated RTL, one for each term of the
-       recipe, each shown failing the locked bench. A fault that the bench
-       misses is listed in ``tb/pending``.
+     - A new set of 24 faults against the gated RTL, one for each term of the
+       recipe, each run against the locked bench. The two that the bench
+       misses (``enable_bytes_high_wrong_bit`` and
+       ``enable_bytes_high_sweep_leg``) stay in the set and stand in
+       ``signoff/pending`` with what the bench lacks.
      - Sign-off's faults check on both 1.4 configurations (*Function
        sign-off of release 1.4* in ``runs/``).
    * - W4
