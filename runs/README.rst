@@ -41,6 +41,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
 `Scan patterns`_                   770add2  stuck-at grade  \-         \-     \-         \-        \-         \-
 `Hand-off of release 1.4`_         97c6f05  hand-off views  \-         \-     \-         \-        \-         \-
+`Function sign-off of 1.4`_        9a211b8  OPEN, faults    \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -64,6 +65,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Reset tree noise: reset-noise.rst
 .. _Scan patterns: scan-patterns.rst
 .. _Hand-off of release 1.4: handoff-1.4.rst
+.. _Function sign-off of 1.4: function-1.4.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
@@ -74,5 +76,9 @@ The testbench, coverage and mutant figures are in `Testbench, coverage and
 mutants <verification.rst>`_, and those of the bench extended for write
 gating in `Bench for write gating`_. The three studies change no layout: they
 count, time and grade the routed layouts of release 1.3. ``signoff.csv`` is written by ``signoff run
+mutants <verification.rst>`_, those of the bench extended for write
+gating in `Bench for write gating`_, and those of the release 1.4 RTL with its
+faults in `Function sign-off of 1.4`_. The two studies change no layout: they
+count and time the routed layouts of release 1.3. ``signoff.csv`` is written by ``signoff run
 --record`` and holds the main figures of the last whole sign-off, which later
 runs are compared with.
