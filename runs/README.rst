@@ -41,7 +41,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
 `Scan patterns`_                   770add2  stuck-at grade  \-         \-     \-         \-        \-         \-
 `Hand-off of release 1.4`_         97c6f05  hand-off views  \-         \-     \-         \-        \-         \-
-`Function sign-off of 1.4`_        9a211b8  OPEN, faults    \-         \-     \-         \-        \-         \-
+`Function sign-off of 1.4`_        7cce851  OPEN, faults    \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
