@@ -155,6 +155,22 @@ is dropped and counted in the port's RECORD_DROPS; it gets no verdict. The
 same holds for frame ends and FRAME_END_DROPS, whose bytes are then not
 counted.
 
+Every record takes an entry in its port's record FIFO, whatever its stream ID
+and whatever ``tuser`` says at the end of its frame. A frame end is made at
+the last beat only for a frame whose bytes are added (see Byte counts and
+errored frames). An errored frame or a frame of an unknown stream therefore
+never counts in FRAME_END_DROPS and never takes a turn of the byte arbiter
+below. A dropped UNKNOWN record counts in RECORD_DROPS and, having no
+verdict, not in UNKNOWN_STREAMS.
+
+================================  ============  ===============
+Frame with a signature            Record entry  Frame-end entry
+================================  ============  ===============
+stream below 1,024, ``tuser`` 0   yes           yes
+stream below 1,024, ``tuser`` 1   yes           no
+stream 1,024 or more              yes           no
+================================  ============  ===============
+
 The merge arbiter serves one record per cycle from the FIFO heads, taking
 the first port with a record in the order p+1, p+2, p+3, p, where p is the
 port served last (port 0 comes first after a reset). A record that meets an
@@ -196,13 +212,14 @@ Byte counts and errored frames
 
 At the last beat of a frame that carries a signature with a stream ID below
 1,024, the frame's length is added to the stream's byte count, provided
-``tuser`` is 0 on that beat. The length is the number of bytes with
-``tkeep`` set in the whole frame, held at 65,535 for longer frames. An
-errored frame (``tuser`` 1 on its last beat) that carries a signature is
-classified normally, adds no bytes and counts once in its port's
-ERRORED_FRAMES. Bytes are added at the frame's end, while its verdict comes
-early, so a stream's byte count can lag its frame counters by one frame for
-each port.
+``tuser`` is 0 on that beat. The length is the number of bytes with ``tkeep``
+set in the whole frame, held at 65,535 for longer frames. An errored frame
+(``tuser`` 1 on its last beat) that carries a signature is classified
+normally, adds no bytes and counts once in its port's ERRORED_FRAMES. It
+counts there whatever its stream ID, and also when its record was dropped. It
+has no frame end, so a full frame-end FIFO never touches that count. Bytes
+are added at the frame's end, while its verdict comes early, so a stream's
+byte count can lag its frame counters by one frame for each port.
 
 AXI4-Lite registers
 -------------------
@@ -213,7 +230,9 @@ and its data are valid, so the master must not wait for ``awready`` before
 raising ``wvalid``. Byte strobes are ignored and every write writes the
 whole register. Address bits 1:0 are ignored. A response is OKAY (0) except
 as noted, and SLVERR (2) for an address outside the map and for a write to a
-read-only register. Reads of an unmapped address return 0.
+read-only register. Reads of an unmapped address return 0. A read returns
+the register as it stood just before the edge that takes its address
+(``arvalid`` and ``arready`` sampled high).
 
 =======  ==================  ====  ============================================================
 Offset   Register            Type  Content
@@ -270,13 +289,13 @@ Kind   Command             Effect
 CLEAR_STATISTICS zeroes the statistics registers at one ``clk`` edge. An
 event counted at that edge or earlier is cleared with the rest, and one
 counted after it stays in the new count. Let W be the edge at which the
-COMMAND write is taken (``awready`` and ``wready`` sampled high). When the
-write is accepted while TRACKING reads 1 and no command from before an AXI
-reset is still in flight, the clear falls exactly at edge W+4. Otherwise it
-may wait, as any command does, and falls at W+4 or later but no later than
-R-3, where R is the edge that takes the address of the first STATUS read
-after W that returns BUSY 0. An event counted after W+4 and no later than
-R-3 may then land on either side. Each event is counted at a fixed edge:
+COMMAND write is taken (``awready`` and ``wready`` sampled high). The clear
+falls at edge W+4, or at edge 1,027 if that is later, because the core takes
+a command only once tracking has started (edges are numbered as under
+Resets). The one exception follows an AXI reset and is given below. The
+clear never falls later than R-3, where R is the edge that takes the address
+of the first STATUS read after W that returns BUSY 0. Each event is counted
+at a fixed edge:
 
 ===================  ==================================================================
 Register             Event counted at
@@ -293,11 +312,28 @@ after the clear. An errored frame counts after the clear when its last beat
 is sampled at W+3 or later, and an UNKNOWN verdict when ``verdict_valid`` is
 sampled high at W+5 or later.
 
+After an AXI reset, the command that was in flight may still run (see
+Resets), and a CLEAR_STATISTICS written after the reset waits for it. Let W0
+be the edge that took that command's write and T the edge at which the core
+takes it, which is W0+3, or 1,026 if tracking had not started. The reset
+cancels the command if ``axi_rst_n`` falls before the last ``axi_clk`` edge
+ahead of T. Otherwise a CLEAR_STATISTICS in flight ends at T+1, and a stream
+command ends at N+7, where N is the edge that ends its entry cycle (T+1 when
+no FIFO holds an entry from an earlier cycle). The new clear then falls at
+N+9 when that is later than the edge given above. Without held entries it
+never is, because W comes at least six edges after T. For example, a READ
+that waits 30 cycles for its entry cycle behind held records has N = W0+34
+and ends at W0+41, so a CLEAR_STATISTICS taken at W = W0+12 clears at
+W0+43, which is W+31.
+
 A COMMAND write while BUSY is 1 is ignored and answered with SLVERR.
-Otherwise it is accepted, and the host polls STATUS until BUSY falls. The
-RESULT_* registers hold the last READ or READ_CLEAR until the next one, and
-are read as 0 after an AXI reset. A command waits while the core is in reset
-or sweeping, and runs once TRACKING is set.
+Otherwise it is accepted, and the host polls STATUS until BUSY falls. A
+STATUS read whose address is taken at W still returns BUSY 0, so the first
+STATUS read after W is the first one whose address is taken at W+2 or later,
+and it returns BUSY 1. The RESULT_* registers hold the last READ or
+READ_CLEAR until the next one, and are read as 0 after an AXI reset. A
+command waits while the core is in reset or sweeping, and runs once TRACKING
+is set.
 
 A stream command enters the classify pipeline and the byte pipeline in the
 same cycle, as stated under arbitration. In each pipeline it sees every
@@ -347,9 +383,10 @@ records of one stream on several ports      the same, in the round-robin order
 records in the same cycle on several ports  round-robin order; at most one per cycle enters the pipeline
 a command and records of its stream         the command takes effect between two verdicts of the stream, as above
 SRAM read and write of one address          never seen outside; every operation reads the latest state
-STATUS read while a COMMAND write lands     BUSY may read 0 or 1; the order is free
+STATUS read while a COMMAND write lands     BUSY as before the write if the read's address is taken at W, 1 if later
 AXI read and write together                 served independently; a read of RESULT_* while a command runs returns the old value
 CLEAR_STATISTICS and a counted event        cleared if counted at or before the clear's edge, given under Commands
+CLEAR_STATISTICS after an AXI reset         the clear waits for the end of the command that was in flight, given under Commands
 ==========================================  ==================================================================
 
 Resets
