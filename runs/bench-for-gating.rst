@@ -183,6 +183,34 @@ is silent. The bench leaves each open rather than read it from the RTL:
 * "the first STATUS read after W" is read as a read whose address is taken
   after W.
 
+The interface now states all four from the RTL. The bench is locked for
+release 1.4 and still leaves them open, so each stands as a row of
+``signoff/pending``.
+
+===  =================================  ===========================================================================
+Gap  Section of *HOPAK-SQT interface*   Statement
+===  =================================  ===========================================================================
+1    Throughput, FIFOs and arbitration  only a frame whose bytes are added makes a frame end, so an errored frame or
+                                        one of an unknown stream takes a record entry and no frame-end entry
+2    Byte counts and errored frames     ERRORED_FRAMES counts every errored frame with a signature, whatever its
+                                        stream ID and also when its record was dropped, and such a frame has no
+                                        frame end to drop
+3    Commands                           the clear falls at W+4 or at edge 1,027, whichever is later, and after an
+                                        AXI reset at N+9 of the command in flight when that is later still
+4    AXI4-Lite registers, Commands      a read returns the register as it stood before its address edge, so a
+                                        STATUS read at W returns BUSY 0 and the first one after W (W+2 or later)
+                                        BUSY 1
+===  =================================  ===========================================================================
+
+A short directed simulation of the RTL, which the project does not keep,
+showed each statement. Twelve errored frames on port 0 in a burst on all four
+ports lost 5 records and read ERRORED_FRAMES 12 and FRAME_END_DROPS 0, and
+the unknown frames of port 1 read FRAME_END_DROPS 0 while ports 2 and 3
+dropped frame ends. A READ cut by an AXI reset, whose entry waited 30 cycles
+behind held records, put the next clear at W+31 instead of W+4, with the
+clear edge read back from ERRORED_FRAMES. STATUS read BUSY 0 at W and 1 at
+W+2.
+
 The random start is weaker than it looks. The simulator puts the same random
 word at every address of a memory, so the streams start equal to one another,
 not each with its own contents. The four-state simulator starts them unknown.
