@@ -7,6 +7,13 @@ CHECKS_DIR ?= $(BUILD)/checks
 .PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad gating-study \
 	scan-patterns-grade scan-patterns-bad
 
+# Spare pool, hand-off pin file, ID revision field and base layers of a routed outline
+
+CHECKS_DIR ?= $(BUILD)/checks
+
+.PHONY: check-spares check-spares-bad check-pin-file check-pin-file-bad check-revision check-revision-bad \
+	base-layer-xor base-layer-xor-bad gating-study
+
 # spare pool
 # A metal-only fix must find a complete cluster within 200 um of every register. A change lists
 # the spares that it takes, with every pin that it connects, and a cluster with a taken cell no
@@ -110,6 +117,32 @@ REVISION_MAP_SOURCE ?= the routed netlists of both outlines
 revision-map:
 	python3 scripts/revision_map.py $(REVISION_MAP_NETLISTS) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 		--source "$(REVISION_MAP_SOURCE)" --out $(REVISION_MAP)
+
+# base layers
+# A metal-only change compares each outline's GDS with the release it starts from. Every
+# layer below Metal1 must stay as it was, fill cells included.
+BASE_XOR_OUTLINE ?= $(or $(ECO_OF),$(LAYOUT_VARIANT))
+BASE_XOR_REFERENCE ?= $(BUILD)/release-1.3/build/layout/$(BASE_XOR_OUTLINE)/final.gds
+BASE_XOR_CHANGED ?= $(BUILD)/layout/$(BASE_XOR_OUTLINE)-eco/final.gds
+BASE_XOR_THREADS ?= 3
+KIT_LAYERS ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+BASE_XOR = $(PYTHON_EXE) scripts/base_layer_xor.py --layers $(KIT_LAYERS) --threads $(BASE_XOR_THREADS)
+BASE_XOR_BAD_DIR = $(CHECKS_DIR)/base_layer_xor_bad/$(BASE_XOR_OUTLINE)
+
+base-layer-xor:
+	$(BASE_XOR) $(BASE_XOR_REFERENCE) $(BASE_XOR_CHANGED)
+
+# The comparison must fail on a copy of the reference with one nand2 moved one site east.
+base-layer-xor-bad:
+	mkdir -p $(BASE_XOR_BAD_DIR)
+	$(PYTHON_EXE) tests/cases/cell_moved_gds.py $(BASE_XOR_REFERENCE) $(BASE_XOR_BAD_DIR)/cell_moved.gds
+	@if $(BASE_XOR) $(BASE_XOR_REFERENCE) $(BASE_XOR_BAD_DIR)/cell_moved.gds > $(BASE_XOR_BAD_DIR)/check.log 2>&1; then \
+		cat $(BASE_XOR_BAD_DIR)/check.log; echo "the base layer comparison passed a moved cell"; exit 1; fi
+	@cat $(BASE_XOR_BAD_DIR)/check.log
+	@grep -q '^FAIL Activ.drawing 1/0: [0-9]* and [0-9]* shapes, xor [1-9]' $(BASE_XOR_BAD_DIR)/check.log \
+		|| { echo "the base layer comparison failed, but not on Activ"; exit 1; }
+	@grep -q '^base layers: FAIL' $(BASE_XOR_BAD_DIR)/check.log || { echo "no verdict line"; exit 1; }
+	@echo "the base layer comparison failed on the moved cell, as expected"
 
 # write gating study
 # Plans the metal-only write gating of the SRAM words on a routed outline, times the nets it
