@@ -382,6 +382,24 @@ if {!$metal_only} {
 }
 
 # route
+# The change's signal nets are routed on Metal4 and Metal5 where they can, so that their long
+# legs pass above the logic's own wiring on Metal2 and Metal3 and add little coupling to it.
+# The pool's tie nets only lose loads, and keep their layers.
+set upper_nets {}
+foreach net [lsort -unique $changed_nets] {
+  if {![$net isSpecial] && ![string match spare_*_low_* [$net getName]] && ![string match spare_*_high [$net getName]]
+      && [$net getSigType] eq "SIGNAL"} {
+    lappend upper_nets [$net getName]
+  }
+}
+# On those layers they also keep twice the spacing from their neighbours.
+if {$metal_only && [llength $upper_nets]} {
+  set_net_routing -layers Metal4-Metal5 $upper_nets
+  create_ndr -name eco_spacing -spacing {Metal4:Metal5 *2}
+  foreach name $upper_nets {
+    assign_ndr -ndr eco_spacing -net $name
+  }
+}
 set_thread_count $::env(ROUTE_THREADS)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
