@@ -163,9 +163,10 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_VARIANTS := base rev
 SIGNOFF_RUN_base = signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_RUN_rev = signoff run signoff/hopak_sqt_rev.toml -D variant=rev
-SIGNOFF_CHECKS = check-release-1.3 scan-shift-base scan-shift-rev xcheck check-pins-final equiv-eco-base \
-	equiv-eco-rev equiv-eco-outlines check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev \
-	check-revision-base check-revision-rev
+SIGNOFF_CHECKS = check-release-1.3 base-layer-xor-base base-layer-xor-rev scan-shift-base scan-shift-rev \
+	scan-patterns-base scan-patterns-rev xcheck check-pins-final equiv-eco-base equiv-eco-rev equiv-eco-outlines \
+	check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev \
+	sram-access-study
 
 signoff:
 	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) gds LAYOUT_VARIANT=$$variant-eco || exit 1; done
@@ -195,11 +196,21 @@ signoff:
 # floorplan check of the placed design is not run again: the base layers of each outline are
 # held to release 1.3 by sign-off's frozen check and the base-layer comparison.
 RELEASE_13_LAYOUT = $(RELEASE_13_DIR)/build/layout
-.PHONY: scan-shift-base scan-shift-rev check-pins-final equiv-eco-base equiv-eco-rev equiv-eco-outlines \
+.PHONY: scan-shift-base scan-shift-rev scan-patterns-base scan-patterns-rev base-layer-xor-base base-layer-xor-rev \
+	check-pins-final equiv-eco-base equiv-eco-rev equiv-eco-outlines \
 	check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev
 scan-shift-base scan-shift-rev: scan-shift-%:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD)/layout/$*-eco/final.v \
 		SCAN_STITCH_LOG=$(RELEASE_13_LAYOUT)/base/5_scan_stitch.log CHECKS_DIR=$(BUILD)/checks/$*-eco
+
+# the stuck-at grade of each changed netlist, with the chain lengths of release 1.3
+scan-patterns-base scan-patterns-rev: scan-patterns-%:
+	$(MAKE) --no-print-directory scan-patterns SCAN_NETLIST=$(BUILD)/layout/$*-eco/final.v \
+		SCAN_STITCH_LOG=$(RELEASE_13_LAYOUT)/base/5_scan_stitch.log CHECKS_DIR=$(BUILD)/checks/$*-eco
+
+# the base layers of each changed GDS against release 1.3's, after the digest check
+base-layer-xor-base base-layer-xor-rev: base-layer-xor-%: check-release-1.3
+	$(MAKE) --no-print-directory base-layer-xor LAYOUT_VARIANT=$*-eco
 
 # every kept pin of the revision against the base
 check-pins-final:
