@@ -895,9 +895,10 @@ are of that kind and come from records and reads, so the change can drop
 them. The writes of the sweep and the clears stay (*SRAM accesses and write
 gating* in ``runs/``). The macro's typical Liberty charges 58.92 pJ for a
 write, 48.27 pJ for a read and nothing for an idle edge, so the dropped
-writes are worth 9.49 mW in that run. The least saving is a workload of
-losses at changing gaps: five of eleven writes a record, 7.5 mW at the
-workload's record rate.
+writes are worth 9.49 mW in that run. Under the recipe's enables below, the
+least saving is plain in-order traffic, which drops four of the eleven
+writes of a record and its frame end: 6.03 mW at the workload's 25.6 M
+records/s and 14.02 mW at the ports' worst case of 59.5 M records/s.
 
 Sign-off's power step knows each macro pin's duty but not which pins are
 high together, and it weights each ``when`` state of the Liberty by the
@@ -1441,19 +1442,60 @@ extended bench also fails on each of the eleven gating faults of
 ``tests/cases/``. With the bench of release 1.3, BYTES_HI never written
 passed every run, since no byte count came near 2^32.
 
-Not covered by this study
-^^^^^^^^^^^^^^^^^^^^^^^^^
+As built in release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^
 
-The routes were not laid. Whether the channel takes about 10 mm of new
-condition wire per outline without a change of the base layers is known
-only once the ECO stage routes it with ``ECO_METAL_ONLY=1``, and the slack
-figures above are estimates until the sign-off runs on that layout. The
-change also has to be followed through the project's own checks.
-``make check-spares`` fails on a taken spare, since its inputs leave their
-ties and its output is joined, so the check must learn which cells the
-change took. The revision's ``[frozen]`` logic check against the base's
-scan netlist no longer holds, and the change needs a sign-off
-configuration of its own. The saving in power was not measured.
+The tables above are the study made before the change. Release 1.4 made it
+in the metal layers of both routed 1.3 layouts, and it differs from the
+study in the points below. The figures of its sign-off runs are in *Release
+1.4* in ``runs/``.
+
+The start is release 1.3 itself. ``make`` lays it out again in a worktree of
+commit 06f689c under ``build/release-1.3``, with that commit's own scripts,
+and ``make check-release-1.3`` holds its final DEF and netlist of each
+outline to the digests in ``runs/release-1.3.sha256`` before the ECO stage
+reads it. ``rtl/`` holds only the 1.4 logic, so the start can never be a new
+layout of the gated RTL.
+
+The spares are chosen by ``scripts/measure_gating_distances.py``, which
+writes the connection list of each outline, ``eco/write_gating_base.txt``
+and ``eco/write_gating_rev.txt``. The ECO stage joins exactly those pins,
+and ``make check-spares`` holds the routed layout to the same list. The
+planner keeps the study's conditions and gates, with three rules added:
+
+* A cluster may give a cell only while every register keeps a complete
+  cluster within the reach of 200 um. In the study the base took cells from
+  all five complete clusters within reach of ``u_classify.verdict_valid``, so
+  the DUP, REORDER and LATE conditions now come from clusters a little
+  further out (``spare_classify_14``, ``spare_host_24`` and
+  ``spare_classify_141`` in ``base``). After the change 130 of the 148
+  clusters stay complete in each outline, and the farthest register lies
+  191.6 um (``base``) and 194.2 um (``rev``) from one.
+* No source may drive more than the library's fanout limit of eight. With
+  the new loads the largest fanout is seven (``update_clear``,
+  ``u_classify.stage6_class[0]`` and ``[2]``, ``verdict_valid`` and the class
+  bits of the verdict register), so no spare buffer was needed.
+* ID revision bit 0 is driven by the spare inverter nearest ``_18338_``
+  whose input stays on its own cluster's tie-low: ``spare_host_24_inv_1_1``
+  at 126 um in ``base`` and ``spare_host_34_inv_1_1`` at 176 um in ``rev``.
+  No tie net gains a load, and the old tie-low of bit 0 is left without
+  one. ``check_revision.py`` follows the inverter back to its tie.
+
+Each outline takes 51 spare cells: the study's 50 and the inverter. The
+carry flop is ``spare_search0_18_sdfrbpq_1_0`` as planned, with its D moved
+and its Q left on its scan chain.
+
+The ECO stage keeps every cell and fill cell in place and routes only what
+the list changes. Its first route gave the revision's worst setup path, into
+``u_classify.stage6_class[0]``, 34 ps less slack (1.143 to 1.109 ns): the new
+leg of ``verdict_data[47]`` ran on the Metal4 track beside that path's net
+``_02001_`` and added 1.7 fF of coupling to it. The change's signal nets are
+therefore routed on Metal4 and Metal5 where they can, at twice the spacing
+there, which keeps them clear of the logic's own Metal2 and Metal3 wiring.
+The router then lays 130 (``base``) and 155 (``rev``) old nets again to
+make room, with the same pins, and the worst setup slack is within 6 ps of
+release 1.3's in both outlines. A long leg's antenna repair is a change of
+layer, since no diode can be added.
 
 Budgets
 -------
