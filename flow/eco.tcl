@@ -404,10 +404,20 @@ set_thread_count $::env(ROUTE_THREADS)
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Old nets on the block's pins are routed first and give way last, so that no pin's
+# antenna figures in the abstract move.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    lappend port_nets [$net getName]
+  }
+}
+set port_nets [lsort -unique $port_nets]
 global_route -start_incremental
 set rerouted [reroute_changed]
 global_route -end_incremental -congestion_report_file $layout_dir/9_route_congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 \
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 -first_nets $port_nets \
   -output_drc $layout_dir/9_route_drc.rpt -verbose 1
 
 # hold on extracted wires, as the route stage does
@@ -431,7 +441,7 @@ if {[llength [$block getInsts]] != $count_before} {
   release_old_cells
   set rerouted [lsort -unique [concat $rerouted [reroute_changed]]]
   global_route -end_incremental -congestion_report_file $layout_dir/9_route_congestion.rpt
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 \
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 -first_nets $port_nets \
     -output_drc $layout_dir/9_route_drc.rpt -verbose 1
 } else {
   global_route -end_incremental
