@@ -1497,6 +1497,12 @@ make room, with the same pins, and the worst setup slack is within 6 ps of
 release 1.3's in both outlines. A long leg's antenna repair is a change of
 layer, since no diode can be added.
 
+The nets on the block's pins are routed first and give way last. Without
+that, the revision's route moved ``verdict_data[37]`` off Metal4, which
+changed its pin's partial metal area in the abstract. Now no pin net is laid
+again, and every pin of the abstract, antenna figures included, equals
+release 1.3's.
+
 Budgets
 -------
 
