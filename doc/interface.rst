@@ -260,10 +260,12 @@ Offset   Register            Type  Content
 
 REVISION follows the logic that software can see. From release 1.2 on,
 every change of logic raises it, a metal-only fix included, and a new layout
-of the same logic keeps it. It reads 0 on releases 1.0 and 1.1 and 2 on
-releases 1.2 and 1.3, since 1.3 lays out the logic of 1.2 again. ID
-therefore reads 0x5351_0040 on the first two and 0x5351_0240 on 1.2 and 1.3
-with ``WINDOW_BITS`` = 64. Software should apply the command timing below only
+of the same logic keeps it. It reads 0 on releases 1.0 and 1.1, 2 on
+releases 1.2 and 1.3, since 1.3 lays out the logic of 1.2 again, and 3 on
+release 1.4, whose write gating is a change of logic made in metal. ID
+therefore reads 0x5351_0040 on the first two, 0x5351_0240 on 1.2 and 1.3 and
+0x5351_0340 on 1.4 with ``WINDOW_BITS`` = 64. Nothing else that software can
+see differs between 1.3 and 1.4. Software should apply the command timing below only
 where REVISION is 2 or more. A part that reads 0 may be release 1.0, whose
 stream commands can wait without bound under line-rate traffic, so there
 software should read counters only while traffic pauses, or give each
