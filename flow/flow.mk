@@ -152,8 +152,9 @@ floorplan-picture: $(LAYOUT_DIR)/final.odb flow/floorplan_picture.py
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --out $(LAYOUT_DIR)/floorplan_full.png --width 700
 	convert $(LAYOUT_DIR)/floorplan_full.png +dither -colors 24 -strip $(FLOORPLAN_PNG)
 
-# Sign-off of the block, release 1.4: release 1.3 rebuilt from its own commit and held to its
-# digests, the metal-only change of each outline on it, then the whole sign-off run on each,
+# Sign-off of the block, release 1.4: synthesis of the 1.4 RTL, which sign-off's netlist checks
+# read, release 1.3 rebuilt from its own commit and held to its digests, the metal-only change
+# of each outline on it, then the whole sign-off run on each,
 # side by side, and the project's own checks. It ends with one verdict line for each outline
 # and one for the checks, and fails unless all pass.
 SIGNOFF_CORES ?= 7
@@ -169,6 +170,7 @@ SIGNOFF_CHECKS = check-release-1.3 base-layer-xor-base base-layer-xor-rev scan-s
 	sram-access-study
 
 signoff:
+	$(MAKE) synth
 	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) gds LAYOUT_VARIANT=$$variant-eco || exit 1; done
 	mkdir -p $(SIGNOFF_DIR)
 	pids=; for variant in $(SIGNOFF_VARIANTS); do \
