@@ -3,6 +3,8 @@
 # tools
 SYNTHESIS_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
+# routing options of the layout tool's own, as procedures that the ECO stage sources
+ROUTER_PROCS ?= tools/router_procs.tcl
 SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
 
