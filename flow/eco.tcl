@@ -382,6 +382,8 @@ if {!$metal_only} {
 }
 
 # route
+source $::env(ROUTER_PROCS)
+
 # The change's signal nets are routed on Metal4 and Metal5 where they can, so that their long
 # legs pass above the logic's own wiring on Metal2 and Metal3 and add little coupling to it.
 # The pool's tie nets only lose loads, and keep their layers.
@@ -394,7 +396,7 @@ foreach net [lsort -unique $changed_nets] {
 }
 # On those layers they also keep twice the spacing from their neighbours.
 if {$metal_only && [llength $upper_nets]} {
-  set_net_routing -layers Metal4-Metal5 $upper_nets
+  route_nets_on_layers $upper_nets Metal4-Metal5
   create_ndr -name eco_spacing -spacing {Metal4:Metal5 *2}
   foreach name $upper_nets {
     assign_ndr -ndr eco_spacing -net $name
@@ -417,7 +419,7 @@ set port_nets [lsort -unique $port_nets]
 global_route -start_incremental
 set rerouted [reroute_changed]
 global_route -end_incremental -congestion_report_file $layout_dir/9_route_congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 -first_nets $port_nets \
+detailed_route_holding $port_nets -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 \
   -output_drc $layout_dir/9_route_drc.rpt -verbose 1
 
 # hold on extracted wires, as the route stage does
@@ -441,7 +443,7 @@ if {[llength [$block getInsts]] != $count_before} {
   release_old_cells
   set rerouted [lsort -unique [concat $rerouted [reroute_changed]]]
   global_route -end_incremental -congestion_report_file $layout_dir/9_route_congestion.rpt
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 -first_nets $port_nets \
+  detailed_route_holding $port_nets -bottom_routing_layer Metal1 -top_routing_layer Metal5 -or_seed 0 \
     -output_drc $layout_dir/9_route_drc.rpt -verbose 1
 } else {
   global_route -end_incremental

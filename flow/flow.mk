@@ -59,7 +59,7 @@ LAYOUT_ENV = LAYOUT_VARIANT=$(LAYOUT_VARIANT) BASE_DEF=$(BASE_DEF) BASE_VARS=$(B
 	SRAM_LEF=$(SRAM_LEF) CELL_LIB_SLOW=$(CELL_LIB_SLOW) SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) \
 	CELL_LIB_FAST=$(CELL_LIB_FAST) SRAM_LIB_FAST=$(SRAM_LIB_FAST) ECO_START=$(ECO_START) ECO_LIST=$(ECO_LIST) \
 	EXTRACTION_RULES=$(EXTRACTION_RULES) LAYOUT_WIRE_MODELS=$(LAYOUT_WIRE_MODELS) ECO_PATCH=$(ECO_PATCH) \
-	ECO_METAL_ONLY=$(ECO_METAL_ONLY)
+	ECO_METAL_ONLY=$(ECO_METAL_ONLY) ROUTER_PROCS=$(ROUTER_PROCS)
 
 # Every stage reads these besides its own script and the stage before it.
 LAYOUT_COMMON = flow/setup.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl $(EXTRACTION_RULES) \
@@ -99,7 +99,7 @@ eco-start: release-1.3-$(ECO_OF)
 $(ECO_START): eco-start
 	@test -f $@
 
-$(eval $(call layout_stage,9_route,eco,$(ECO_START) $(ECO_PATCH) $(ECO_LIST) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
+$(eval $(call layout_stage,9_route,eco,$(ECO_START) $(ECO_PATCH) $(ECO_LIST) $(ROUTER_PROCS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST)))
 else ifeq ($(LAYOUT_VARIANT),rev)
 $(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(BASE_DEF) $(BASE_VARS) flow/macros.tcl flow/pins_from_base.tcl))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT_DIR)/1_floorplan.odb))
