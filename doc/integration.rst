@@ -7,8 +7,7 @@ outline is the same block with a strip of 113.40 um removed along the north
 edge, so it is 3828.00 x 1825.74 um with the same origin in the south-west
 corner. The capture block to the north takes the strip when its deeper packet
 buffer is approved. Both outlines meet every limit of the specification in
-release 1.3, and the chip can take either; the release's own power goals are
-still open (*Release 1.3* in ``runs/``).
+release 1.4, and the chip can take either (*Release 1.4* in ``runs/``).
 *HOPAK-SQT specification*, sections Floorplan and Outline revision, derives
 both sizes.
 
@@ -46,14 +45,15 @@ path starts or ends at an SRAM.
 Outline  Clock        Slow (ns)  Typ. (ns)   Fast (ns)
 =======  ===========  =========  ==========  =========
 base     ``clk``      1.912      1.210       0.814
-base     ``axi_clk``  1.914      1.227       0.838
+base     ``axi_clk``  1.915      1.228       0.838
 rev      ``clk``      1.905      1.206       0.813
-rev      ``axi_clk``  1.909      1.201       0.802
+rev      ``axi_clk``  1.910      1.201       0.803
 =======  ===========  =========  ==========  =========
 
 These are the mean clock arrivals at the port registers in sign-off's port
-skew check of the release 1.3 runs (*Release 1.3* in ``runs/``), where the
-port registers of each clock lie within 0.15 ns of their mean.
+skew check of the release 1.4 runs (*Release 1.4* in ``runs/``), where the
+port registers of each clock lie within 0.15 ns of their mean. Release 1.4
+keeps the trees of release 1.3, and the arrivals moved by 1 ps at most.
 
 The timing models carry the latency in their clock pins as a minimum and a
 maximum clock tree path. The minimum is the arrival at the early SRAM clock
@@ -155,13 +155,13 @@ rows. We sign off static IR drop within 3% of 1.2 V (36 mV) on each rail,
 measured from the TopMetal1 pins. The drop of the chip grid up to those pins
 adds to ours, so the chip must keep its own share outside that budget.
 
-Release 1.3, from its release run:
+Release 1.4, from its release run:
 
 =======  ===========  ===========  ====================
 Outline  VDD drop     VSS drop     Power, workload
 =======  ===========  ===========  ====================
-base     0.141%       0.130%       44.23 mW
-rev      0.275%       0.127%       44.66 mW
+base     0.141%         0.130%         40.86 mW
+rev      0.275%         0.127%         41.29 mW
 =======  ===========  ===========  ====================
 
 If the chip holds the total drop to the cells at 3%, its own grid may drop
@@ -176,10 +176,17 @@ These power figures are low for the SRAMs. Sign-off weights each state of the
 macro's Liberty by the product of its pins' duties, as if the pins were
 independent, while the block joins each port's enables, so a read or write
 made on a fraction p of the cycles is charged on p squared of them. Charged
-once per access, the eleven macros draw 46.3 mW in the workload instead of
-17.9 mW, and the block about 72.6 mW (base) and 73.0 mW (rev), at typical
-and from the Liberty alone (*SRAM accesses and write gating* in ``runs/``).
-Budget the block's supply at those figures. The drop was computed at
+once per access, the eleven macros draw 39.9 mW in the workload instead of
+14.6 mW, and the block 66.2 mW (base) and 66.6 mW (rev), at typical and
+from the Liberty alone (*SRAM accesses and write gating* in ``runs/``).
+Budget the block's supply at those figures.
+
+The workload's figures depend on its traffic, because release 1.4 drops the
+SRAM writes that would store the word already there, and how many those are
+depends on the mix of records. Plain in-order traffic saves least: four of
+the eleven writes of each record and its frame end, 6.03 mW at the
+workload's 25.6 M records/s and 14.02 mW at the ports' worst case of
+59.5 M minimum-size frames/s, charged per access. The drop was computed at
 sign-off's power. Scaled by the same ratio, as a rough estimate, it stays under 0.5% on each
 rail.
 
@@ -208,6 +215,36 @@ gates are held open while ``scan_en`` is 1. ``axi_clk`` flops sit behind a
 lockup latch, so both clocks can shift together. Both outlines have the same
 chains in the same order (eight chains of 842 to 848 flops), because ``rev``
 is built from the scan-inserted netlist of ``base`` and keeps its stitch.
+
+Release 1.4
+-----------
+
+Release 1.4 writes each SRAM word only when its op changes it or a clear
+zeroes it (*HOPAK-SQT specification*, section Write gating of the SRAM
+words). The change was made in the metal layers of both routed 1.3 layouts,
+with 51 cells of the spare pool in each, and every cell, fill cell, pin and
+layer below Metal1 is that of release 1.3. For the chip:
+
+* ID reads 0x5351_0340 (REVISION 3). Nothing else that software can see
+  changed.
+* The outlines, every pin and the pin file equal release 1.3's, and so do the
+  abstract's pins with their antenna figures. The abstract's obstructions on
+  Metal1 to Metal5 follow the block's wires, so they moved with the new ones
+  (at most 0.8% of a layer's area), and TopMetal1 is unchanged. Use the 1.4
+  abstract with the 1.4 GDS.
+* Workload power at typical fell from 44.23 to 40.86 mW (base) and from
+  44.66 to 41.29 mW (revision) by sign-off's figure, and from 72.6 to 66.2
+  and from 73.0 to 66.6 mW with each SRAM access charged once (Power, above).
+* The clock latency at the port registers is that of release 1.3 within
+  1 ps. The new loads on the verdict registers of ``verdict_data[45]`` to
+  ``[47]`` and ``verdict_valid`` lengthen their clock-to-output arcs by up to
+  0.57 ns (base) and 0.96 ns (revision) at slow, and up to 0.18 and 0.31 ns
+  at fast. Sign-off still meets the verdict budget: ``verdict_data[47]``
+  is the revision's worst output path with 3.01 ns of slack at slow, and
+  every output of the base keeps 3.33 ns or more. Every other arc moved by 0.22 ns or less, most by under
+  a picosecond (*Hand-off views of release 1.4* in ``runs/``).
+* Output pin capacitances in the models moved by up to 0.09 fF (base) and
+  0.30 fF (revision) with the coupling of the new wires.
 
 Release 1.3
 -----------

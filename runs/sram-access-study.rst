@@ -512,9 +512,17 @@ In mW. The per-access internal power of the macros falls from 46.292 to
 39.875 mW, and the product of duties, which sign-off's method gives, from
 17.913 to 14.539 mW. Both differences (6.417 and 3.374 mW) agree with
 section *The recipe's enables* to within 0.001 mW, which is the enable and
-data pins that it left as they were. The figures of the release 1.4 layouts
-will come from ``make sram-access-study`` on the release run's own sign-off
-folders.
+data pins that it left as they were.
+
+The sign-off runs of the release 1.4 layouts themselves (*Release 1.4*) give
+the block 40.862 and 41.285 mW and the macros 14.550 and 14.552 mW. Their
+write duties agree with the counts on all eleven macros, so the script
+passes without ``SRAM_SIGNOFF_OTHER_WRITES``, and the block figures are
+66.198 mW (base) and 66.622 mW (rev), within 0.004 mW of the figures above::
+
+    FIGURE sram_access_block_power_mw_base 66.198
+    FIGURE sram_access_block_power_mw_rev 66.622
+    SRAM POWER PASS
 
 The failing case
 ~~~~~~~~~~~~~~~~
