@@ -40,8 +40,13 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Bench for write gating`_          632351a  function        \-         \-     \-         \-        \-         \-
 `Reset tree noise`_                aa33e00  study           \-         \-     \-         \-        \-         \-
 `Scan patterns`_                   770add2  stuck-at grade  \-         \-     \-         \-        \-         \-
-`Hand-off of release 1.4`_         97c6f05  hand-off views  \-         \-     \-         \-        \-         \-
 `Function sign-off of 1.4`_        7cce851  OPEN, faults    \-         \-     \-         \-        \-         \-
+`Release 1.4`_, route A, rev       d6afad8  GDS, slack      +1.109     0      \-         0         0          686,509
+`Release 1.4`_, route D, rev       bb22412  GDS, slack      +1.137     0      +0.090     0         0          686,509
+`Hand-off of release 1.4`_         c050c9a  hand-off views  \-         \-     \-         \-        \-         \-
+`Release 1.4`_, base               RELCOMM  RELVERD         +1.449     0      +0.090     0         0          686,857
+`Release 1.4`_, rev                RELCOMM  RELVERD         +1.137     0      +0.090     0         0          686,509
+`Release 1.4`_, extra DRC          RELCOMM  drc alone       \-         \-     \-         \-        XDRC       \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -66,6 +71,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Scan patterns: scan-patterns.rst
 .. _Hand-off of release 1.4: handoff-1.4.rst
 .. _Function sign-off of 1.4: function-1.4.rst
+.. _Release 1.4: release-1.4.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
@@ -73,12 +79,10 @@ clocks. The routed run's timing, hold and DRC come from the sign-off command
 on the final database, with its own extraction.
 
 The testbench, coverage and mutant figures are in `Testbench, coverage and
-mutants <verification.rst>`_, and those of the bench extended for write
-gating in `Bench for write gating`_. The three studies change no layout: they
-count, time and grade the routed layouts of release 1.3. ``signoff.csv`` is written by ``signoff run
-mutants <verification.rst>`_, those of the bench extended for write
-gating in `Bench for write gating`_, and those of the release 1.4 RTL with its
-faults in `Function sign-off of 1.4`_. The two studies change no layout: they
-count and time the routed layouts of release 1.3. ``signoff.csv`` is written by ``signoff run
---record`` and holds the main figures of the last whole sign-off, which later
-runs are compared with.
+mutants <verification.rst>`_, those of the bench extended for write gating in
+`Bench for write gating`_, and those of the release 1.4 RTL with its faults
+in `Function sign-off of 1.4`_. The studies change no layout: they count,
+time and grade the routed layouts of release 1.3. The two routes of release
+1.4 in the table are ECO routes of the revision judged by sign-off's slack
+alone. ``signoff.csv`` is written by ``signoff run --record`` and holds the
+main figures of the last whole sign-off, which later runs are compared with.
