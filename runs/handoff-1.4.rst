@@ -27,12 +27,42 @@ Step                                                Time (s)  Result
 ``make release-1.3-handoff LAYOUT_THREADS=2``       about 80  pass, views of both 1.3 outlines checked
 ``make handoff LAYOUT_THREADS=2``                   about 80  pass, views of both outlines checked
 ``make handoff-release-compare``                    about 45  FAIL on both outlines (below)
+``make handoff-compare``, base and rev               about 10  pass
 ==================================================  ========  ==========================================
+
+The release run of *Release 1.4* repeats these steps in a clean clone, with
+the failing cases of the checks.
 
 The models against sign-off's paths
 -----------------------------------
 
-COMPARE_FIGURES
+``make handoff-compare`` on each outline times the models in the chip's
+conditions (``sg13g2_buf_4`` drivers, 10 fF loads, propagated clocks)
+against sign-off's own port paths of the working tree's sign-off runs
+(commit 39b50a3), which read the same layouts. The 1.4 models agree within
+28 ps (base) and 22 ps (rev) at slow and 9 ps at fast, with no arc missing;
+release 1.3 gave 29, 23 and 8 ps. The largest differences are
+``s_axi_wdata[0]`` setup on base and ``s_axi_rdata[0]`` clock to output on
+rev, both at slow.
+
+The same comparison with the 1.3 views as ``HANDOFF_DIR``, on the same
+sign-off runs, gives the old models' figures beside the new:
+
+==================================  ========  ========  ========  ========
+Clock to output, max, at slow (ns)  base 1.3  base 1.4  rev 1.3   rev 1.4
+==================================  ========  ========  ========  ========
+``verdict_data[47]``                3.065     3.655     3.028     4.007
+``verdict_valid``                   3.157     3.650     3.005     3.898
+``tx_out_data[0]``                  2.774     2.774     2.817     2.817
+``s_axi_rdata[0]``                  3.414     3.414     3.367     3.367
+==================================  ========  ========  ========  ========
+
+The figures count from the clock pin, with the tree's latency. Sign-off
+gives ``verdict_data[47]`` of the revision 3.01 ns of output setup slack at
+slow against the 4.4 ns budget outside the block (*HOPAK-SQT integration
+notes*, Port budgets), the worst of its outputs, and every output of the
+base keeps 3.33 ns or more. Timed the same way, the 1.3 models would leave
+0.59 ns (base) and 0.98 ns (rev) more on ``verdict_data[47]``.
 
 Against release 1.3
 -------------------
