@@ -44,9 +44,9 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Release 1.4`_, route A, rev       d6afad8  GDS, slack      +1.109     0      \-         0         0          686,509
 `Release 1.4`_, route D, rev       bb22412  GDS, slack      +1.137     0      +0.090     0         0          686,509
 `Hand-off of release 1.4`_         c050c9a  hand-off views  \-         \-     \-         \-        \-         \-
-`Release 1.4`_, base               RELCOMM  RELVERD         +1.449     0      +0.090     0         0          686,857
-`Release 1.4`_, rev                RELCOMM  RELVERD         +1.137     0      +0.090     0         0          686,509
-`Release 1.4`_, extra DRC          RELCOMM  drc alone       \-         \-     \-         \-        XDRC       \-
+`Release 1.4`_, base               e4c1184  OPEN, faults    +1.449     0      +0.090     0         0          686,857
+`Release 1.4`_, rev                e4c1184  OPEN, faults    +1.137     0      +0.090     0         0          686,509
+`Release 1.4`_, extra DRC          c050c9a  drc alone       \-         \-     \-         \-        0 and 0    \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst

@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is commit RELCOMMIT. It writes each SRAM word only when its op
+Release 1.4 is commit e4c1184. It writes each SRAM word only when its op
 changes it or a clear zeroes it (*HOPAK-SQT specification*, section Write
 gating of the SRAM words), and makes that change in the metal layers of both
 routed 1.3 layouts, with cells of the spare pool. ID REVISION goes from 2 to
@@ -12,24 +12,77 @@ The release run
 ---------------
 
 A fresh clone of the release commit, with an empty ``HOME`` and its own
-``build/``, ran the following on 15 cores, beside the two ``make
-drc-extra`` runs below:
+``build/``, ran the following on 15 cores:
 
-RELTABLE
+===============================================  ========  ========================================
+Step                                             Time (s)  Result
+===============================================  ========  ========================================
+``make signoff``: synthesis, release 1.3 laid    2,523     both outlines ``SIGNOFF OPEN`` on the
+out again and held to its digests, the metal               faults check alone, 19 of 19 project
+change of both outlines, sign-off runs on 4                checks; exit 2, since only a pass
+cores each, the project's 19 checks                        of every check passes the target
+``make handoff``, both outlines                  58        pass
+``make release-1.3-handoff``                     60        pass
+``make handoff-release-compare``                 26        FAIL on both outlines, as in *Hand-off
+                                                           views of release 1.4*
+``make handoff-compare``, base and rev           4 and 3   pass, within 28 and 22 ps at slow
+``make handoff-compare-bad``, base               4         passed (the comparison fails as it must)
+``make check-handoff-bad``, base                 23        passed (the check fails as it must)
+``make handoff-release-compare-bad``             13        passed (the comparison fails on a moved
+                                                           pin and a renamed port)
+``make check-release-1.3-bad``                   1         passed (the digest check fails on a
+                                                           changed DEF)
+``make base-layer-xor-bad``                      98        passed (4 of 10 base layers differ on a
+                                                           GDS with one cell moved)
+``make gds-digest``, base-eco and rev-eco        1         the digests below
+===============================================  ========  ========================================
+
+The clone's final DEF, netlist and GDS of each changed outline are those of
+the working tree byte for byte, and so are the hand-off views.
 
 The verdicts at the end of ``make signoff``::
 
-RELVERDICTS
+    base: SIGNOFF OPEN hopak_sqt-base (not signed off): 30 passed; open: faults; not applicable: lock, rebuilt, levels
+    rev: SIGNOFF OPEN hopak_sqt-rev (not signed off): 30 passed; open: faults; not applicable: lock, rebuilt, levels
+    project checks: PASS (19 of 19)
 
 Both outlines are ``SIGNOFF OPEN`` on one item, the faults check, where 23 of
 the 25 planted faults are caught and the two misses stand in
 ``signoff/pending`` until the bench is unlocked (*Function sign-off of
 release 1.4*). Every other check passes, goals included::
 
-RELFAULTS
+    OPEN  faults       23 of 25 items passed, 638 s
+            fail enable_bytes_high_sweep_leg: no item of bench went from pass to fail; ...
+            fail enable_bytes_high_wrong_bit: no item of bench went from pass to fail; ...
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+
+    power_mw 40.862 (base), 41.285 (rev); setup_slack_ns 1.4494 and 1.1371; hold_slack_ns 0.08955 and 0.090319
+
+The goals are the cell area of release 1.3 (686,857 and 686,509 um2 against
+690,600 and 697,100), setup of at least 1.1 ns and hold of at least 0.05 ns,
+the power of release 1.4 (40.862 and 41.285 mW against 41.6 and 42.0) and
+the bench's goals. The record check held 18 figures of each outline within
+2% of ``runs/signoff.csv``. The lock check has nothing to compare in a clone
+without the lock folder; in the working tree it passed.
 
 The figures in ``runs/signoff.csv`` were recorded by a run of the working
-tree at commit WTCOMMIT, with the same DEF, GDS and netlists.
+tree at commit 39b50a3, with the same DEF, GDS and netlists.
+
+The first whole run of the working tree, on a new machine, failed three
+checks on each outline and the faults check on the revision::
+
+    base: SIGNOFF FAIL hopak_sqt-base (not signed off): 27 passed; failed: gatesim, size, equiv; open: faults; ...
+    rev: SIGNOFF FAIL hopak_sqt-rev (not signed off): 27 passed; failed: gatesim, size, equiv, faults; ...
+            error run: files.synth: there is no file build/synth/hopak_sqt.v
+
+``make signoff`` did not synthesize the 1.4 RTL, whose netlist these checks
+read, and the earlier machine's build had held one. The target now runs
+``make synth`` first (commit a1a5011). The revision's faults check failed
+where the base's was open, because the two rows of ``signoff/pending`` were
+keyed by the base configuration's name, so each miss now has a row for each
+outline's run (``hopak_sqt-base``, ``hopak_sqt-rev``). The 19 project checks
+passed in that run too.
 
 The start
 ---------
@@ -45,9 +98,9 @@ before the ECO stage reads it::
     build/layout/rev/final.v: OK
 
 ``make check-release-1.3-bad`` fails the check on a copy of the base's DEF
-with one character changed (``build/layout/base/final.def: FAILED``). The
-tools replayed the stages of 06f689c from their own records of earlier
-builds, so laying out both outlines took under three minutes.
+with one character changed (``build/layout/base/final.def: FAILED``).
+Laying out both outlines of 06f689c took under three minutes on this
+machine.
 
 The change
 ----------
@@ -121,8 +174,9 @@ the revision the same slack, and no pin net is laid again.
 On E's revision the 6 ps are spread over the 38 stages of the worst path:
 one of its nets was laid again (``net5495``, whose capacitance fell by
 0.13 fF), and the largest single change is 0.68 fF more on the net of
-``rebuffer10065``, from a new Metal5 leg above it. No single net would give
-the margin back, and the path keeps 37 ps above the 1.1 ns goal.
+``rebuffer10065``, whose own wires did not move, so it is the coupling of new
+or moved neighbours. No single net would give the margin back, and the path
+keeps 37 ps above the 1.1 ns goal.
 
 Wire by layer, against the routed 1.3 layouts (``scripts/compare_routing.py``):
 
@@ -243,7 +297,10 @@ reset noise                ``make reset-noise`` on both changed layouts: the che
                            same figures within 0.01, and simulated with their couplings
                            scaled up to the whole net every flop holds, as in 1.3
                            (*Reset tree noise*)
-extra DRC rules            EXTRADRC
+extra DRC rules            ``make drc-extra`` on both changed GDS files (the digests
+                           below), 4 cores each, side by side: 862 rules and no marker
+                           on either, in 4,921 s (base) and 4,618 s (rev); run in the
+                           working tree, on GDS files with the release run's digests
 =========================  ===============================================================
 
 GDS
@@ -252,8 +309,8 @@ GDS
 Both GDS files are written with their dates as zero from 1.4 on, so the same
 DEF gives the same file. The release run's digests::
 
-    GDSBASE  base
-    GDSREV  rev
+    85487e7a2063c87709b35a489896e5527844a4686a1e8936fe4b952ba27bf231  base
+    cfadbebd3220d6caedbc42a05a99fd13e13ba8714d0bb2039366d8dffe5e0a7e  rev
 
 Hand-off
 --------
