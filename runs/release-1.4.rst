@@ -322,6 +322,14 @@ Metal1 to Metal5 and up to 23 output pin capacitances are not, because the
 new wires lie there, so ``make handoff-release-compare`` fails and stands in
 ``signoff/pending`` as ``handoff-release-abstract``.
 
+CI
+--
+
+``bash .ci/run`` on a clean clone of 3b84b53, which adds only documents and
+records to the release commit, with an empty ``HOME``, passed all eight
+steps (``8 passed, 0 failed``) in 527 s. Its function step ran lock, design,
+bench, coverage, mutants and the 25 faults, open on the same two misses.
+
 Not run or open
 ---------------
 
