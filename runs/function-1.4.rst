@@ -17,7 +17,7 @@ time::
 
     signoff run signoff/hopak_sqt.toml -j 4 --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         ...
     PASS  design       14 of 14 items passed, 2 s
     PASS  bench        16 of 16 items passed, 103 s
     PASS  coverage     3 of 3 items passed, 105 s
