@@ -191,7 +191,8 @@ Metal5      +12,957             +16,157
 total       +15,925             +19,734
 ==========  ==================  ==================
 
-The route ended with no violation on both outlines. Three nets of the base
+The incremental global route printed no overflow and wrote no congestion
+report, and the detailed route ended with no violation on both outlines. Three nets of the base
 had antenna violations after the first pass, and the router mended them by a
 change of layer (4 jumpers), since a metal-only change adds no diode. The
 revision had none, and the final antenna check finds none on either.
