@@ -18,6 +18,7 @@ ECO_METAL_ONLY ?= 1
 RELEASE_13_COMMIT := 06f689cc5ec34abea235a3fd18dac7067dd96182
 RELEASE_13_DIR := $(BUILD)/release-1.3
 RELEASE_13_DIGESTS := runs/release-1.3.sha256
+RELEASE_14_DIGESTS := runs/release-1.4.sha256
 ECO_START := $(if $(ECO_OF),$(RELEASE_13_DIR)/build/layout/$(ECO_OF)/final.odb)
 
 ifeq ($(LAYOUT_VARIANT),rev)
@@ -152,9 +153,9 @@ floorplan-picture: $(LAYOUT_DIR)/final.odb flow/floorplan_picture.py
 		--lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --out $(LAYOUT_DIR)/floorplan_full.png --width 700
 	convert $(LAYOUT_DIR)/floorplan_full.png +dither -colors 24 -strip $(FLOORPLAN_PNG)
 
-# Sign-off of the block, release 1.4: synthesis of the 1.4 RTL, which sign-off's netlist checks
+# Sign-off of the block, release 1.4.1: synthesis of the 1.4 RTL, which sign-off's netlist checks
 # read, release 1.3 rebuilt from its own commit and held to its digests, the metal-only change
-# of each outline on it, then the whole sign-off run on each,
+# of each outline on it, held to the digests of release 1.4, then the whole sign-off run on each,
 # side by side, and the project's own checks. It ends with one verdict line for each outline
 # and one for the checks, and fails unless all pass.
 SIGNOFF_CORES ?= 7
@@ -164,7 +165,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 SIGNOFF_VARIANTS := base rev
 SIGNOFF_RUN_base = signoff run $(SIGNOFF_CONFIG)
 SIGNOFF_RUN_rev = signoff run signoff/hopak_sqt_rev.toml -D variant=rev
-SIGNOFF_CHECKS = check-release-1.3 base-layer-xor-base base-layer-xor-rev scan-shift-base scan-shift-rev \
+SIGNOFF_CHECKS = check-release-1.3 check-release-1.4 base-layer-xor-base base-layer-xor-rev scan-shift-base scan-shift-rev \
 	scan-patterns-base scan-patterns-rev xcheck check-pins-final equiv-eco-base equiv-eco-rev equiv-eco-outlines \
 	check-pin-file-base check-pin-file-rev check-spares-base check-spares-rev check-revision-base check-revision-rev \
 	sram-access-study
@@ -172,6 +173,7 @@ SIGNOFF_CHECKS = check-release-1.3 base-layer-xor-base base-layer-xor-rev scan-s
 signoff:
 	$(MAKE) synth
 	for variant in $(SIGNOFF_VARIANTS); do $(MAKE) gds LAYOUT_VARIANT=$$variant-eco || exit 1; done
+	$(MAKE) --no-print-directory check-release-1.4
 	mkdir -p $(SIGNOFF_DIR)
 	pids=; for variant in $(SIGNOFF_VARIANTS); do \
 		case $$variant in base) run='$(SIGNOFF_RUN_base)';; rev) run='$(SIGNOFF_RUN_rev)';; esac; \
@@ -476,5 +478,30 @@ check-release-1.3-bad:
 		cat $(RELEASE_13_BAD_DIR)/check.log; echo "the digest check passed a changed DEF"; exit 1; fi
 	@cat $(RELEASE_13_BAD_DIR)/check.log
 	@grep -q 'build/layout/base/final.def: FAILED' $(RELEASE_13_BAD_DIR)/check.log \
+		|| { echo "the digest check failed, but not on the changed DEF"; exit 1; }
+	@echo "the digest check failed on the changed DEF, as expected"
+
+# Release 1.4.1 changes only the bench, so each changed outline's GDS, final DEF and netlist must
+# equal the release 1.4 run's. Every listed file must be read and match.
+.PHONY: check-release-1.4 check-release-1.4-bad
+RELEASE_14_FILES := $(shell grep -cv '^\#' $(RELEASE_14_DIGESTS))
+check-release-1.4:
+	@cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(RELEASE_14_DIGESTS) > release_1.4_check.log 2>&1; status=$$?; \
+		cat release_1.4_check.log; \
+		matched=$$(grep -c ': OK$$' release_1.4_check.log); \
+		if [ $$status -ne 0 ] || [ "$$matched" -ne $(RELEASE_14_FILES) ] || [ $(RELEASE_14_FILES) -ne 6 ]; then \
+			echo "release 1.4 digests: FAIL ($$matched of $(RELEASE_14_FILES) files match)"; exit 1; fi; \
+		echo "release 1.4 digests: $$matched of $(RELEASE_14_FILES) files match"
+
+# The check must fail on a copy of the base's final DEF with one character changed.
+RELEASE_14_BAD_DIR = $(BUILD)/checks/release_1.4_bad
+check-release-1.4-bad:
+	rm -rf $(RELEASE_14_BAD_DIR) && mkdir -p $(RELEASE_14_BAD_DIR)/layout/base-eco $(RELEASE_14_BAD_DIR)/layout/rev-eco
+	for file in $$(grep -v '^#' $(RELEASE_14_DIGESTS) | awk '{print $$2}'); do cp $(BUILD)/$$file $(RELEASE_14_BAD_DIR)/$$file || exit 1; done
+	sed -i '0,/COMPONENTS/s/COMPONENTS/COMPONENTZ/' $(RELEASE_14_BAD_DIR)/layout/base-eco/final.def
+	@if $(MAKE) --no-print-directory check-release-1.4 BUILD=$(RELEASE_14_BAD_DIR) > $(RELEASE_14_BAD_DIR)/check.log 2>&1; then \
+		cat $(RELEASE_14_BAD_DIR)/check.log; echo "the digest check passed a changed DEF"; exit 1; fi
+	@cat $(RELEASE_14_BAD_DIR)/check.log
+	@grep -q 'layout/base-eco/final.def: FAILED$$' $(RELEASE_14_BAD_DIR)/check.log \
 		|| { echo "the digest check failed, but not on the changed DEF"; exit 1; }
 	@echo "the digest check failed on the changed DEF, as expected"
