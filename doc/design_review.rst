@@ -819,3 +819,73 @@ that ``prior_clear`` and ``verdict_valid`` each gain five loads against the
 library's fanout limit of eight. The planner checks every source's fanout;
 with the new loads the largest is seven. A metal-only change adds no antenna
 diode, so a long leg's antenna repair is a change of layer.
+
+Review of the bench extension plan
+----------------------------------
+
+Release 1.4.1 extends the bench to what release 1.4 left unchecked and signs
+off both 1.4 layouts unchanged. Its plan was read against sign-off's rules
+for benches, gate-level runs, mutants and faults, the bench and its macro
+model, the interface and the write gating table. The exact times that the
+plan asks the bench to check are all stated in the interface. Five faults
+lay between the plan's parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The carry cases go into the forwarding run, where the preload is. If
+       one fails on the released RTL, the bench check fails, gate-level
+       simulation fails on every netlist, mutants cannot be scored, and the
+       faults that only the forwarding run catches become misses.
+     - high
+     - The design does not change in this release. A case that finds the RTL
+       wrong stays in and fails, the release stays open, and the record
+       names every check that the failing run blocks.
+     - The release record and ``signoff/pending``, if it happens.
+   * - V2
+     - The macros' write port is inside the design, which the bench may not
+       reach, and the write gating table said BYTES_LO is written on every
+       record, while byte writes follow frame ends. A count of writes per
+       record class would fail the released RTL in the errored and overflow
+       runs.
+     - high
+     - The macro model checks at its own pins that each write to DUP,
+       REORDER, LATE and BYTES_HI changes the word or writes zero, at
+       addresses already zeroed through the write port. The table's BYTES_LO
+       row now says frame ends.
+     - Mutants 29 and 91 and the planted faults ``put_back_duplicate_write``
+       and ``put_back_high_write``.
+   * - V3
+     - The bench files stood in the shared lock, so the first edit to the
+       bench would fail the lock check, while a clean clone without the lock
+       folder reports the lock as not applicable.
+     - high
+     - The lock on the bench is lifted before the work starts, and the lock
+       check is run in the working tree with the lock folder present.
+     - ``signoff lock`` and sign-off's lock check in the working tree.
+   * - V4
+     - Sign-off takes power from the whole workload run, and release 1.4 is
+       0.74 and 0.71 mW under its power goals with layouts that cannot
+       change. Clears, commands or idle time added to that run could fail a
+       goal, and the recorded command wait comes from the same run.
+     - high
+     - The workload run's traffic and length stay as they are; checks may be
+       added to it.
+     - The goals and record checks on both outlines in the release run.
+   * - V5
+     - A random start of every address in the macro model would fight
+       sign-off's own memory fill in gate-level runs, which replaces it or is
+       overwritten depending on the order of initial blocks.
+     - medium
+     - The model's random start stays as it is. The sweep zeroes every word
+       before any stream is tracked, and the sweep case with a carried count
+       catches the fault that the start was meant to reach.
+     - The forwarding run's core reset after carried counts, which fails on
+       ``enable_bytes_high_sweep_leg`` at any seed.

@@ -969,7 +969,7 @@ LOSS        an in-order record, a clear          the same with ``class == IN_ORD
 DUP         a duplicate, a clear                 the same with ``class == DUPLICATE``
 REORDER     a reordered record, a clear          the same with ``class == REORDERED``
 LATE        a late record, a clear               the same with ``class == LATE``
-BYTES_LO    every record, a clear                ``count_write``, unchanged
+BYTES_LO    every frame end, a clear             ``count_write``, unchanged
 BYTES_HI    a carry out of the low word,         ``count_write && !(count_bytes[31] || high_kept)``
             a clear
 ==========  ===================================  ==================================================
@@ -985,9 +985,13 @@ BYTES_HI    a carry out of the low word,         ``count_write && !(count_bytes[
   64 leaving bits and the 31-bit gap count, registered at E7, which is about a
   dozen gates and a flop at the counter stage. That is a change of the base
   layers, so the metal change writes LOSS on every in-order record.
-* BYTES_LO changes on every record, since a counted frame carries at least
-  the 10-byte signature, and reads already skip it (``count_write`` is low for
-  ``OP_READ``).
+* BYTES_LO changes on every frame end, since a counted frame carries at
+  least the 10-byte signature, and reads already skip it (``count_write`` is
+  low for ``OP_READ``). The byte words follow frame ends, not records, so
+  their writes do not match the records one for one. An errored frame and a
+  frame of an unknown stream have a record but no frame end, a frame end
+  dropped at a full FIFO is never written, and a frame whose record was
+  dropped still has its bytes written.
 * A frame length is under 2^16, so the low byte word carried exactly when its
   old bit 31 was 1 and its new bit 31 is 0. The old bit is the forwarded
   count ``stored_bytes[31]`` of E5 to E6, which no register holds at the

@@ -27,7 +27,7 @@ Step                                                Time (s)  Result
 ``make release-1.3-handoff LAYOUT_THREADS=2``       about 80  pass, views of both 1.3 outlines checked
 ``make handoff LAYOUT_THREADS=2``                   about 80  pass, views of both outlines checked
 ``make handoff-release-compare``                    about 45  FAIL on both outlines (below)
-``make handoff-compare``, base and rev               about 10  pass
+``make handoff-compare``, base and rev              about 10  pass
 ==================================================  ========  ==========================================
 
 The release run of *Release 1.4* repeats these steps in a clean clone, with
