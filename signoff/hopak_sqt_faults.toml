@@ -109,3 +109,13 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/enable_bytes_high_carry_alone.patch"
 fails = "bench"
+
+# Put-back writes: a gated word written again with the value that the macro holds. Nothing at the
+# ports changes, so only the SRAM model's write check can catch them.
+[[fault]]
+patch = "tests/cases/put_back_duplicate_write.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/put_back_high_write.patch"
+fails = "bench"
