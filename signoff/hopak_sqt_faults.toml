@@ -119,3 +119,39 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/put_back_high_write.patch"
 fails = "bench"
+
+# Interface outcomes: frame-end entries of errored and unknown frames, ERRORED_FRAMES of unknown
+# streams and of dropped records, the clear edge before tracking and behind a cut command, BUSY at
+# the write's own edge, and a statistics counter that moves half a cycle early.
+[[fault]]
+patch = "tests/cases/frame_end_entry_errored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/errored_frames_known_streams.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/errored_frames_record_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/clear_statistics_before_tracking.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/clear_statistics_after_cut_command.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/status_busy_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/statistics_counter_early.patch"
+fails = "bench"
+
+# A command's entry cycle one cycle late.
+[[fault]]
+patch = "tests/cases/command_entry_late.patch"
+fails = "bench"
