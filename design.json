@@ -66,7 +66,7 @@
       "+test=latency",
       "+test=signature",
       "+test=classify",
-      "+test=forwarding +byte_preload_ns=20000 +byte_preload_first=960 +byte_preload_count=16 +byte_preload_value=00000003ffffff00",
+      "+test=forwarding +byte_preload_ns=20000 +byte_preload_first=960 +byte_preload_count=16 +byte_preload_value=00000003ffffff00 +byte_preload2_first=976 +byte_preload2_count=16 +byte_preload2_value=00000000ffffff00",
       "+test=commands",
       "+test=core_reset",
       "+test=axi_reset",
