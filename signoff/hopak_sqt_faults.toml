@@ -155,3 +155,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/command_entry_late.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/command_take_after_tracking.patch"
+fails = "bench"
