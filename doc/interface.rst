@@ -183,7 +183,9 @@ A host stream command enters both pipelines in the same cycle, the first
 cycle in which no record FIFO and no frame-end FIFO holds an entry from an
 earlier cycle. It takes that cycle in both arbiters, so a record or frame end
 that arrives in it is held in its FIFO and goes through one cycle later, behind
-the command. Its verdict then comes 9 cycles after the beat instead of 8,
+the command. A record arrives in the cycle that ends two edges after its port
+samples the beat that completes the signature, and a frame end in the cycle
+that ends two edges after the port samples the frame's last beat. Its verdict then comes 9 cycles after the beat instead of 8,
 because the command competes with it for the cycle; the 11 cycles of the
 specification are for records that meet no other record and no command.
 
@@ -335,7 +337,12 @@ STATUS read after W is the first one whose address is taken at W+2 or later,
 and it returns BUSY 1. The RESULT_* registers hold the last READ or
 READ_CLEAR until the next one, and are read as 0 after an AXI reset. A
 command waits while the core is in reset or sweeping, and runs once TRACKING
-is set.
+is set. The core takes a command at edge T = W+3, or at edge 1,026 if
+tracking has not started by then, and a stream command enters in the first
+cycle from the one that ends at T+1 in which no FIFO holds an entry from an
+earlier cycle (see Throughput, FIFOs and arbitration). Without held entries
+its entry cycle therefore ends at W+4, and the first record held behind it
+is one whose completing beat is sampled at W+2.
 
 A stream command enters the classify pipeline and the byte pipeline in the
 same cycle, as stated under arbitration. In each pipeline it sees every
