@@ -1593,7 +1593,7 @@ The self-checking testbench and its reference model are written from
 *HOPAK-SQT interface* alone, independently of the RTL. The bench has twelve
 runs: ``workload``, ``latency``, ``signature``, ``classify``, ``forwarding``,
 ``commands``, ``core_reset``, ``axi_reset``, ``errored``, ``overflow``,
-``registers`` and ``mixed``. Together they take about 8.5 s in Verilator. The
+``registers`` and ``mixed``. Together they take about 10 s in Verilator. The
 workload run prints ``FIGURE records_per_cycle`` over a saturated window, and
 the latency run, which has no contention, prints
 ``FIGURE verdict_latency_cycles``. Every run prints
@@ -1607,22 +1607,33 @@ The SRAMs are simulated with the kit's core model under a wrapper of our own
 (``tb/sram_macro_model.sv``), which every simulation uses, sign-off's too. It
 can set the byte count of chosen streams at a given time, so that the
 forwarding run reaches a carry into the high byte word, which traffic cannot
-reach within the bench's time. The registers run starts from random registers and
-memories, and the bench checks that the start was random. The expected ID
-revision is the bench's ``HOPAK_EXPECTED_REVISION`` setting in
-``design.json``, which a release sets with the package's ``REVISION``. Twelve
-planted faults must each fail the bench: the command entry rule of release
-1.0, and eleven ways of dropping an SRAM write that a write-gating change
-could get wrong (*Bench for write gating* in ``runs/``).
+reach within the bench's time. It sets two groups of streams, one whose
+high word is odd and one whose first carry takes it from 0 to 1. The same
+model checks at its own write port that every write to the DUP, REORDER,
+LATE and BYTES_HI macros changes the word or writes zero, from the first
+zero written at each address, so a write that the gating should have dropped
+fails the run although nothing changes at the ports. The registers run
+starts from random registers and memories, and the bench checks that the
+start was random. The expected ID revision is the bench's
+``HOPAK_EXPECTED_REVISION`` setting in ``design.json``, which a release sets
+with the package's ``REVISION``. Every run prints how many checks it made.
+
+The bench holds the interface's exact times: a command's entry cycle, the
+clear edge of CLEAR_STATISTICS (W+4, 1,027 before tracking, N+9 behind a
+command cut by an AXI reset), BUSY at W and W+2, and each statistics event at
+its own edge. Thirty-six planted faults must each fail it: the command entry
+rule of release 1.0, 24 ways of writing the gating's enables wrong, two
+put-back writes, and nine ways of missing an interface outcome or time
+(*Function sign-off of release 1.4.1* in ``runs/``).
 
 ==================================  =====================================
-Check                               Result
+Check                               Result, release 1.4.1
 ==================================  =====================================
 bench, twelve runs                  all pass
-planted faults                      12 of 12 caught
-line coverage                       100% (509 of 509)
+planted faults                      36 of 36 caught
+line coverage                       100% (511 of 511)
 branch coverage                     99.5% (183 of 184)
-mutants caught, all                 26 of 30
+mutants caught, all                 28 of 30
 mutants caught, control             18 of 20
 scan shift flush                    passes on all eight chains
 ==================================  =====================================
