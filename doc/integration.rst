@@ -216,6 +216,16 @@ lockup latch, so both clocks can shift together. Both outlines have the same
 chains in the same order (eight chains of 842 to 848 flops), because ``rev``
 is built from the scan-inserted netlist of ``base`` and keeps its stitch.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes only the testbench and the documents. Its GDS, final
+DEF and netlist of each outline equal release 1.4's, which ``make signoff``
+checks against the recorded digests before sign-off runs, so the 1.4 views,
+models and figures stand for the chip. ID still reads 0x5351_0340. The
+interface now also states when a record and a frame end reach their FIFOs
+and when the core takes a command, times that the design already kept.
+
 Release 1.4
 -----------
 
