@@ -48,6 +48,9 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Release 1.4`_, rev                e4c1184  OPEN, faults    +1.137     0      +0.090     0         0          686,509
 `Release 1.4`_, extra DRC          c050c9a  drc alone       \-         \-     \-         \-        0 and 0    \-
 `Bench carries and entry`_         f39e830  function        \-         \-     \-         \-        \-         \-
+`Function sign-off of 1.4.1`_      85f8a51  function        \-         \-     \-         \-        \-         \-
+`Release 1.4.1`_, base             bf9e1ac  PASS            +1.449     0      +0.090     0         0          686,857
+`Release 1.4.1`_, rev              bf9e1ac  PASS            +1.137     0      +0.090     0         0          686,509
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -74,6 +77,8 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Function sign-off of 1.4: function-1.4.rst
 .. _Release 1.4: release-1.4.rst
 .. _Bench carries and entry: bench-exact-entry.rst
+.. _Function sign-off of 1.4.1: function-1.4.1.rst
+.. _Release 1.4.1: release-1.4.1.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
