@@ -784,10 +784,12 @@ between the plan's parts.
      - A new set of 24 faults against the gated RTL, one for each term of the
        recipe, each run against the locked bench. The two that the bench
        misses (``enable_bytes_high_wrong_bit`` and
-       ``enable_bytes_high_sweep_leg``) stay in the set and stand in
-       ``signoff/pending`` with what the bench lacks.
+       ``enable_bytes_high_sweep_leg``) stay in the set and stood in
+       ``signoff/pending`` with what the bench lacked, until the bench of
+       release 1.4.1 caught them.
      - Sign-off's faults check on both 1.4 configurations (*Function
-       sign-off of release 1.4* in ``runs/``).
+       sign-off of release 1.4* in ``runs/``), and on both 1.4.1
+       configurations, 36 of 36 (*Release 1.4.1*).
    * - W4
      - In the base the recipe took cells from all five complete spare clusters
        within 200 um of ``u_classify.verdict_valid``, so registers there would
@@ -848,7 +850,8 @@ lay between the plan's parts.
      - The design does not change in this release. A case that finds the RTL
        wrong stays in and fails, the release stays open, and the record
        names every check that the failing run blocks.
-     - The release record and ``signoff/pending``, if it happens.
+     - The release record and ``signoff/pending``, if it happens. No case
+       found the RTL wrong (*Function sign-off of release 1.4.1*).
    * - V2
      - The macros' write port is inside the design, which the bench may not
        reach, and the write gating table said BYTES_LO is written on every
@@ -869,7 +872,8 @@ lay between the plan's parts.
      - high
      - The lock on the bench is lifted before the work starts, and the lock
        check is run in the working tree with the lock folder present.
-     - ``signoff lock`` and sign-off's lock check in the working tree.
+     - ``signoff lock`` and sign-off's lock check in the working tree, both
+       passing (*Function sign-off of release 1.4.1*).
    * - V4
      - Sign-off takes power from the whole workload run, and release 1.4 is
        0.74 and 0.71 mW under its power goals with layouts that cannot
@@ -878,7 +882,9 @@ lay between the plan's parts.
      - high
      - The workload run's traffic and length stay as they are; checks may be
        added to it.
-     - The goals and record checks on both outlines in the release run.
+     - The goals and record checks on both outlines in the release run,
+       with power 40.862 and 41.285 mW as in release 1.4 (*Release
+       1.4.1*).
    * - V5
      - A random start of every address in the macro model would fight
        sign-off's own memory fill in gate-level runs, which replaces it or is
