@@ -99,6 +99,8 @@ CI
 
 ``bash .ci/run`` on a clean clone of bf9e1ac with an empty ``HOME``: 8
 passed, 0 failed, 627 s, with the 36 planted faults in its function step.
+Again on a clean clone of 1cc7fbc, after the records and documents: 8
+passed, 0 failed, 537 s.
 
 Not run
 -------
