@@ -122,11 +122,11 @@ extra rules (*Release 1.0* in ``runs/``).
 Port budgets
 ------------
 
-Each budget is the part of the 9.71 ns (``clk``) or 19.42 ns (``axi_clk``)
-cycle that the chip may use outside the block. The block uses the rest, less
-the 0.3 ns setup uncertainty. Every port is constrained as driven by
-``sg13g2_buf_4`` and loaded with 10 fF, so the chip drivers and loads must be
-no weaker and no heavier.
+Each budget is the part of the cycle (9.71 ns for ``clk``, 19.42 ns for
+``axi_clk``, 40 ns in shift) that the chip may use outside the block. The
+block uses the rest, less the 0.3 ns setup uncertainty. Every port is
+constrained as driven by ``sg13g2_buf_4`` and loaded with 10 fF, so the chip
+drivers and loads must be no weaker and no heavier.
 
 ===========================  =========  ===============  =====================
 Port group                   Clock      Outside (chip)   Inside (block)
@@ -136,13 +136,16 @@ pass-through in              ``clk``    4.9 ns           4.51 ns
 pass-through out             ``clk``    4.9 ns           4.51 ns
 verdict record, output       ``clk``    4.4 ns           5.01 ns
 AXI4-Lite, input and output  axi_clk    8.7 ns           10.42 ns
-scan (shift)                 40 ns      not budgeted     not budgeted
+scan in and out (shift)      40 ns      10 ns            29.7 ns
 ===========================  =========  ===============  =====================
 
 The MAC ports are adjacent to the south edge. The pass-through bus has a block
 at each end, so it has two register stages inside (``tx_out_data`` follows
 ``tx_in_data`` by two ``clk`` cycles) and the middle 3.8 mm gets a full cycle.
-The reset inputs are asynchronous and have no budget.
+The reset inputs are asynchronous and have no budget. In shift mode
+``scan_en`` and ``scan_mode`` are constant, and the functional ports, which
+hold still there, are timed with the same 10 ns outside as ``scan_in`` and
+``scan_out``.
 
 Power
 -----
@@ -213,8 +216,9 @@ There are eight chains, stitched by location. With ``scan_mode`` 1 the reset
 pins drive the flops directly, bypassing the synchronizers, and the clock
 gates are held open while ``scan_en`` is 1. ``axi_clk`` flops sit behind a
 lockup latch, so both clocks can shift together. Both outlines have the same
-chains in the same order (eight chains of 842 to 848 flops), because ``rev``
-is built from the scan-inserted netlist of ``base`` and keeps its stitch.
+chains in the same order (eight chains of 866 to 871 flops, the spare flops
+included), because ``rev`` is built from the scan-inserted netlist of
+``base`` and keeps its stitch.
 
 Release 1.4.1
 -------------

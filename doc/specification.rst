@@ -573,12 +573,11 @@ Scan
 
 Scan replaces all flops once the floorplan exists. Eight chains are stitched
 by location after a first global placement, from ``scan_in[7:0]`` to
-``scan_out[7:0]``, and hold 842 to 848 flops each (*Second review*). Since
-release 1.2 the spare flops of the pool (section Late changes) are stitched
-with the rest, and the chains hold 866 to 871 flops (*Release 1.2*). The
-``axi_clk`` flops form the tail of chain 2 behind one lockup latch, and no
-chain ends on the first stage of a synchronizer. ``scan_out`` is tied low in
-the RTL, and the layout connects the chains.
+``scan_out[7:0]``. The spare flops of the pool (section Late changes) are
+stitched with the rest, and the chains hold 866 to 871 flops each
+(*Release 1.4*). The ``axi_clk`` flops form the tail of chain 2 behind one
+lockup latch, and no chain ends on the first stage of a synchronizer.
+``scan_out`` is tied low in the RTL, and the layout connects the chains.
 
 Three nets reach most of the flops and are built as trees by script once the
 chains are stitched, because placement and timing repair would otherwise
