@@ -84,8 +84,9 @@ released. There is no required order between the two. At power-up both should
 be asserted together until the clocks are stable, and they may then be
 released in either order. After ``rst_n`` rises the core needs the sweep
 (1,024 cycles plus the synchronizer, about 10 us) before it tracks, and STATUS
-shows TRACKING. The AXI4-Lite slave answers again two ``axi_clk`` cycles after
-``axi_rst_n`` rises.
+shows TRACKING. The AXI4-Lite slave raises its ready outputs at the second
+``axi_clk`` edge after the first one that samples ``axi_rst_n`` high, so it
+takes a transfer from the third.
 
 Either reset can be applied alone at any time. A core reset does not stop the
 transmit pass-through, and an AXI reset does not stop tracking.

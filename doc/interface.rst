@@ -241,11 +241,12 @@ Offset   Register            Type  Content
 =======  ==================  ====  ============================================================
 0x000    ID                  RO    bits 31:16 0x5351, bits 15:8 REVISION, bits 7:0 ``WINDOW_BITS``
 0x004    STATUS              RO    bit 0 TRACKING, bit 1 BUSY
-0x008    COMMAND             RW    bits 1:0 kind, bits 25:16 stream; a write starts a command
+0x008    COMMAND             RW    bits 1:0 kind, bits 25:16 stream; a write starts a command,
+                                   a read returns the last accepted write, 0 after an AXI reset
 0x010    RESULT_EXPECTED     RO    expected sequence E
 0x014    RESULT_FLAGS        RO    bit 0 seen, bits 15:8 fill count F
 0x018    RESULT_WINDOW0      RO    window bits 31:0
-0x01C    RESULT_WINDOW1      RO    window bits 63:32
+0x01C    RESULT_WINDOW1      RO    window bits 63:32 (0 below W = 64)
 0x020    RESULT_WINDOW2      RO    window bits 95:64 (0 below W = 96)
 0x024    RESULT_IN_ORDER     RO    in-order counter, FIRST included
 0x028    RESULT_LOSS         RO    loss counter
@@ -259,6 +260,8 @@ Offset   Register            Type  Content
 0x048    ERRORED_FRAMES n    RO    at 0x048 + 16n, errored frames with a signature on port n
 0x080    UNKNOWN_STREAMS     RO    records with a stream ID of 1,024 or more
 =======  ==================  ====  ============================================================
+
+Bits that the table does not name read 0.
 
 REVISION follows the logic that software can see. From release 1.2 on,
 every change of logic raises it, a metal-only fix included, and a new layout
@@ -290,16 +293,37 @@ Kind   Command             Effect
 3      CLEAR_STATISTICS    clears the statistics registers; the stream field is ignored
 =====  ==================  ===============================================================
 
+Let W be the edge at which the COMMAND write is taken (``awready`` and
+``wready`` sampled high). A COMMAND write while BUSY is 1 is ignored and
+answered with SLVERR. Otherwise it is accepted, and the host polls STATUS
+until BUSY falls. A STATUS read whose address is taken at W still returns
+BUSY 0, so the first STATUS read after W is the first one whose address is
+taken at W+2 or later, and it returns BUSY 1. A command waits while the core
+is in reset or sweeping, and runs once TRACKING is set. The core takes a
+command at edge T = W+3, or at edge 1,026 if tracking has not started by then
+(edges are numbered as under Resets), and a stream command enters in the
+first cycle from the one that ends at T+1 in which no FIFO holds an entry
+from an earlier cycle (see Throughput, FIFOs and arbitration). Without held
+entries its entry cycle therefore ends at W+4, and the first record held
+behind it is one whose completing beat is sampled at W+2.
+
+A stream command ends at N+7, where N is the edge that ends its entry cycle,
+and a CLEAR_STATISTICS ends at T+1. BUSY falls, and RESULT_* take their new
+values, at the first ``axi_clk`` edge after the edge at which the command
+ends. A READ without held entries, for example, ends at W+11, so STATUS
+reads BUSY 1 with its address taken at W+12 and 0 from W+14 on. With one
+held cycle the READ ends at W+12 and BUSY reads 0 from W+16 on. For a
+CLEAR_STATISTICS taken at W+3, STATUS reads BUSY 1 at W+6 and 0 from W+8 on.
+The RESULT_* registers hold the last READ or READ_CLEAR until the next one,
+and are read as 0 after an AXI reset.
+
 CLEAR_STATISTICS zeroes the statistics registers at one ``clk`` edge. An
 event counted at that edge or earlier is cleared with the rest, and one
-counted after it stays in the new count. Let W be the edge at which the
-COMMAND write is taken (``awready`` and ``wready`` sampled high). The clear
-falls at edge W+4, or at edge 1,027 if that is later, because the core takes
-a command only once tracking has started (edges are numbered as under
-Resets). The one exception follows an AXI reset and is given below. The
-clear never falls later than R-3, where R is the edge that takes the address
-of the first STATUS read after W that returns BUSY 0. Each event is counted
-at a fixed edge:
+counted after it stays in the new count. The clear falls at edge T+1, which
+is W+4, or 1,027 if that is later. The one exception follows an AXI reset
+and is given below. The clear never falls later than R-3, where R is the
+edge that takes the address of the first STATUS read after W that returns
+BUSY 0. Each event is counted at a fixed edge:
 
 ===================  ==================================================================
 Register             Event counted at
@@ -317,32 +341,19 @@ is sampled at W+3 or later, and an UNKNOWN verdict when ``verdict_valid`` is
 sampled high at W+5 or later.
 
 After an AXI reset, the command that was in flight may still run (see
-Resets), and a CLEAR_STATISTICS written after the reset waits for it. Let W0
-be the edge that took that command's write and T the edge at which the core
-takes it, which is W0+3, or 1,026 if tracking had not started. The reset
-cancels the command if ``axi_rst_n`` falls before the last ``axi_clk`` edge
-ahead of T. Otherwise a CLEAR_STATISTICS in flight ends at T+1, and a stream
-command ends at N+7, where N is the edge that ends its entry cycle (T+1 when
-no FIFO holds an entry from an earlier cycle). The new clear then falls at
-N+9 when that is later than the edge given above. Without held entries it
-never is, because W comes at least six edges after T. For example, a READ
-that waits 30 cycles for its entry cycle behind held records has N = W0+34
-and ends at W0+41, so a CLEAR_STATISTICS taken at W = W0+12 clears at
-W0+43, which is W+31.
-
-A COMMAND write while BUSY is 1 is ignored and answered with SLVERR.
-Otherwise it is accepted, and the host polls STATUS until BUSY falls. A
-STATUS read whose address is taken at W still returns BUSY 0, so the first
-STATUS read after W is the first one whose address is taken at W+2 or later,
-and it returns BUSY 1. The RESULT_* registers hold the last READ or
-READ_CLEAR until the next one, and are read as 0 after an AXI reset. A
-command waits while the core is in reset or sweeping, and runs once TRACKING
-is set. The core takes a command at edge T = W+3, or at edge 1,026 if
-tracking has not started by then, and a stream command enters in the first
-cycle from the one that ends at T+1 in which no FIFO holds an entry from an
-earlier cycle (see Throughput, FIFOs and arbitration). Without held entries
-its entry cycle therefore ends at W+4, and the first record held behind it
-is one whose completing beat is sampled at W+2.
+Resets), and a command written after the reset waits for it. Here W0 is the
+edge that took the write of the command in flight, T the edge at which the
+core took it (W0+3, or 1,026 if tracking had not started) and N the edge
+that ends its entry cycle, while W is the new command's. The reset cancels
+the command in flight if ``axi_rst_n`` falls before the last ``axi_clk``
+edge ahead of T. Otherwise it runs to its end, at T+1 for a
+CLEAR_STATISTICS and at N+7 for a stream command. A command written after
+the reset is taken at the edge after the one in flight ends, if that is
+later than W+3, so a new clear falls at N+9. Without held entries that edge
+is never the later one, because W comes at least six edges after T. For
+example, a READ that waits 30 cycles for its entry cycle behind held records
+has N = W0+34 and ends at W0+41, so a CLEAR_STATISTICS written at
+W = W0+12 is taken at W0+42 and clears at W0+43, which is W+31.
 
 A stream command enters the classify pipeline and the byte pipeline in the
 same cycle, as stated under arbitration. In each pipeline it sees every
@@ -368,14 +379,13 @@ frame can be counted without its bytes, or its bytes added without a count.
 Command timing
 --------------
 
-Without traffic, the bench sees BUSY of a stream command read back as 0 by
-the first STATUS read that completes 16 to 20 ``clk`` cycles after the edge
-that takes the COMMAND write, and of CLEAR_STATISTICS 10 to 14 cycles after
-it, with STATUS read every 6 cycles. Under traffic at or below line rate a
-stream command waits at most 41 cycles more for its entry cycle, and BUSY
-changes only on ``axi_clk`` edges. Software can therefore count on a READ,
-CLEAR or READ_CLEAR to complete within 62 ``clk`` cycles, about 0.6 us,
-while the analyzer runs at line rate, and can poll counters during a test.
+Without traffic, BUSY of a stream command falls at W+12 and that of a
+CLEAR_STATISTICS at W+6 (see Commands). Under traffic at or below line rate
+a stream command waits at most 41 cycles more for its entry cycle, so its
+BUSY falls by W+52. Software that polls STATUS every 6 cycles can therefore
+count on a READ, CLEAR or READ_CLEAR to complete within 62 ``clk`` cycles,
+about 0.6 us, while the analyzer runs at line rate, and can poll counters
+during a test.
 Two cases take longer. A command written while the core is in reset or
 sweeping waits for TRACKING (over 1,024 cycles). A command accepted after an
 AXI reset may first wait for the one that was in flight, so it can take
@@ -395,7 +405,8 @@ SRAM read and write of one address          never seen outside; every operation 
 STATUS read while a COMMAND write lands     BUSY as before the write if the read's address is taken at W, 1 if later
 AXI read and write together                 served independently; a read of RESULT_* while a command runs returns the old value
 CLEAR_STATISTICS and a counted event        cleared if counted at or before the clear's edge, given under Commands
-CLEAR_STATISTICS after an AXI reset         the clear waits for the end of the command that was in flight, given under Commands
+command written after an AXI reset          taken at the edge after the command in flight ends, given under Commands
+core reset as a READ or READ_CLEAR ends     the state before the reset if BUSY falls by the next clk edge, else run again after the sweep, given under Resets
 ==========================================  ==================================================================
 
 Resets
@@ -432,12 +443,13 @@ also accepts a COMMAND write while the core is in reset, because the command
 is held in the slave's own register, which that reset does not touch, and
 runs once TRACKING is set.
 
-``axi_rst_n`` resets the AXI4-Lite slave alone. While it is low and for two
-``axi_clk`` cycles after it rises, no ready or valid output is asserted. A
-transaction in progress is dropped without a response. A command in flight
-is either executed completely or not at all, and its result is lost. BUSY
-reads 0 after the reset, and a new command is accepted at once. Tracking
-goes on throughout.
+``axi_rst_n`` resets the AXI4-Lite slave alone. While it is low, no ready or
+valid output is asserted. The slave raises its ready outputs at the second
+``axi_clk`` edge after the first one that samples ``axi_rst_n`` high, so it
+takes a transfer from the third. A transaction in progress is dropped
+without a response. A command in flight is either executed completely or not
+at all, and its result is lost. BUSY reads 0 after the reset, and a new
+command is accepted at once. Tracking goes on throughout.
 
 A command accepted after an AXI reset is answered only with its own result.
 If the command that was in flight still waits for its entry cycle, it runs to
@@ -448,9 +460,16 @@ stream of a command in flight, whatever its timing against the clock edges.
 
 The same holds for a core reset. It never makes BUSY fall early and never
 loads RESULT_* with a value that the command did not read. A READ or
-READ_CLEAR whose BUSY falls before the core reset holds the state from
-before the reset in RESULT_*. One that the reset cuts runs after the sweep
-and returns the state then.
+READ_CLEAR whose BUSY falls no later than the first ``clk`` edge after the
+core reset is asserted holds the state from before the reset in RESULT_*.
+One that the reset cuts earlier, even after it has ended in the core, is
+taken again at edge 1,026, as a command written during the reset would be,
+and returns the state then. A READ without held entries, for example, ends
+at W+11 and BUSY falls at W+12, so a core reset asserted between W+11 and
+W+12 still lets BUSY fall at W+12 with the state from before the reset, and
+one asserted between W+10 and W+11 makes the READ run again. With one held
+cycle the READ ends at W+12 and BUSY falls at W+14, and a reset asserted
+between W+12 and W+13 still makes it run again.
 
 Neither reset touches the transmit pass-through.
 
