@@ -234,23 +234,28 @@ The bound was found by an exhaustive search (``model/entry_bound.py``, run by
 each port idle or in the middle of a frame with its frame end due and the
 most credit that the line rate allows, and follows every legal choice of all
 four ports, record and frame end in any cycle of the frame, ``tvalid`` gaps
-included, for as long as something stays held. Only minimum-size frames need
-searching: a four-beat frame with gaps can place its record and frame end
-anywhere a longer one can, and its successor may start sooner. With two
-cycles of phase and 100 ppm the longest run of held entries is 40 cycles (the
-search takes 2 minutes), so a stream command enters at most 41 cycles after
-the engine takes it. With one cycle of phase and no clock offset the search finds 34, so the
-allowance matters: a run of 34 held cycles comes from four ports that start
-mid-frame and then send near-regular frames, one every 7 cycles with one gap
-of 6, whose records and frame ends come in bursts three cycles apart that
-alternate between the pipelines.
+included, for as long as something stays held. Every frame is charged the
+wire time of a 64-byte frame, which is also what a shorter one counts at, so
+frames of one to three beats are legal at line rate and the search takes them
+too. A one-beat frame makes its record and frame end in the cycle of its only
+beat. Longer frames need no search of their own, since a frame with gaps can
+place its record and frame end anywhere a longer one can, and its successor
+may start sooner. With two cycles of phase and 100 ppm the longest run of
+held entries is 40 cycles, with frames of one beat and up as with four-beat
+frames alone (the search takes about 4 minutes), so a stream command enters
+at most 41 cycles after the engine takes it. With one cycle of phase and no
+clock offset the search finds 34, so the allowance matters: a run of 34 held
+cycles comes from four ports that start mid-frame and then send near-regular
+frames, one every 7 cycles with one gap of 6, whose records and frame ends
+come in bursts three cycles apart that alternate between the pipelines.
 
 FIFO occupancy follows from the round robin. A command enters only when every
 FIFO has been drained of older entries, so it delays an entry by at most the
 one cycle in which that entry arrived. An entry at the head of its FIFO then
 waits for at most the three other ports and that one cycle, and leaves within
 four cycles. A port's second record can come one cycle after its first
-(signature in the last beat, the next frame's in its first), but its third
+(signature in the last beat, the next frame's in its first), and so can its
+second frame end (a one-beat frame right behind a longer one), but its third
 comes at least 6.92 - 2 cycles after its first, when the first has left. So
 a FIFO never holds more than two entries at line rate, half its depth, and
 nothing is dropped however often the host sends commands. The ``mixed`` bench

@@ -10,9 +10,11 @@ and follows every legal choice of the four ports for as long as something stays 
 
 A port's state is (in a frame, record still to come, beats so far, credit): the credit is
 how far the line-rate schedule of its next frame start lies ahead, in units of 1/UNITS of a
-cycle. Only minimum-size frames are searched: a frame of four beats with tvalid gaps can
-place its record and frame end anywhere a longer one can, and its next frame may start
-sooner.
+cycle. Every frame takes the wire time of a 64-byte frame, which is also what a shorter one
+is counted at. A frame with tvalid gaps can place its record and frame end anywhere a longer
+one can, and its next frame may start sooner, so the shortest frame in beats is the only
+length that matters. It is one beat unless --min-beats says otherwise, and a one-beat frame
+makes its record and frame end in the cycle of that beat.
 """
 
 import argparse
@@ -39,14 +41,16 @@ def port_moves(state, frame_units, phase_units, last_beat_age):
         if credit <= phase_units:
             start_credit = credit + frame_units - UNITS
             for record in (0, 1):
-                moves.append((record, 0, (1, 1 - record, 1, start_credit)))
+                moves.append((record, 0, (1, 1 - record, min(1, last_beat_age), start_credit)))
+            if last_beat_age == 0:
+                moves.append((1, 1, (0, 0, 0, start_credit)))
     return moves
 
 
-def longest_wait(frame_bytes, bytes_per_cycle, phase_cycles, limit):
+def longest_wait(frame_bytes, bytes_per_cycle, phase_cycles, min_beats, limit):
     frame_units = math.ceil(UNITS * frame_bytes / bytes_per_cycle)
     phase_units = round(UNITS * phase_cycles)
-    last_beat_age = 3
+    last_beat_age = min_beats - 1
     starts = [(1, 1, last_beat_age, 0), (1, 0, last_beat_age, 0), (0, 0, 0, 0)]
     states = {(0, 0, ports) for ports in itertools.combinations_with_replacement(starts, 4)}
     moves = {}
@@ -72,18 +76,21 @@ def main():
     parser.add_argument("--phase-cycles", type=float, default=2.0,
                         help="how far ahead of the line-rate schedule a frame may start")
     parser.add_argument("--ppm", type=float, default=100.0, help="sender clock above 10 Gb/s")
+    parser.add_argument("--min-beats", type=int, choices=range(1, 5), default=1,
+                        help="shortest frame in beats (4 is a 64-byte frame)")
     parser.add_argument("--limit", type=int, default=200)
     parser.add_argument("--expect", type=int, help="fail unless the longest wait is this")
     args = parser.parse_args()
 
     bytes_per_cycle = 9.71e-9 * 10e9 * (1 + args.ppm * 1e-6) / 8
-    # a minimum-size frame: 64 bytes, preamble and gap
-    cycles, unbounded = longest_wait(84, bytes_per_cycle, args.phase_cycles, args.limit)
+    # 64 bytes, preamble and gap
+    cycles, unbounded = longest_wait(84, bytes_per_cycle, args.phase_cycles, args.min_beats, args.limit)
     if unbounded:
         print(f"entries still held after {args.limit} cycles: no bound found")
         return 1
-    print(f"phase {args.phase_cycles} cycles, {args.ppm:g} ppm: entries held for at most {cycles} cycles "
-          f"in a row, so a command enters at most {cycles + 1} cycles after it is taken")
+    beats = "one beat" if args.min_beats == 1 else f"{args.min_beats} beats"
+    print(f"phase {args.phase_cycles} cycles, {args.ppm:g} ppm, frames of {beats} and up: entries held for at most "
+          f"{cycles} cycles in a row, so a command enters at most {cycles + 1} cycles after it is taken")
     if args.expect is not None and cycles != args.expect:
         print(f"expected {args.expect}")
         return 1

@@ -75,10 +75,11 @@ $(addprefix model-,$(COUNTEREXAMPLES)): model-%: $(MODEL_DIR)/%.verifier
 	grep -q '$(EXPECTED)' $(MODEL_DIR)/$*.log
 	@echo "$*: counterexample in $(MODEL_DIR)/$*.log"
 
-# Longest command wait at line rate (interface, Throughput, FIFOs and arbitration): entries
-# held for at most 40 cycles in a row, so a command enters within 41. The same search with
-# one cycle of phase and no clock offset finds 34, so it must fail when held to 40.
-ENTRY_BOUND = python3 model/entry_bound.py
+# Longest command wait at line rate (interface, Throughput, FIFOs and arbitration), with frames
+# of one beat and up: entries held for at most 40 cycles in a row, so a command enters within
+# 41. The same search with one cycle of phase and no clock offset finds 34, so it must fail when
+# held to 40.
+ENTRY_BOUND = python3 model/entry_bound.py --min-beats 1
 model-entry-bound: | $(MODEL_DIR)
 	timeout 900 $(ENTRY_BOUND) --phase-cycles 2 --ppm 100 --expect 40 > $(MODEL_DIR)/entry_bound.log 2>&1 \
 		|| { cat $(MODEL_DIR)/entry_bound.log; exit 1; }
