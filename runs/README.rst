@@ -51,6 +51,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 `Function sign-off of 1.4.1`_      85f8a51  function        \-         \-     \-         \-        \-         \-
 `Release 1.4.1`_, base             bf9e1ac  PASS            +1.449     0      +0.090     0         0          686,857
 `Release 1.4.1`_, rev              bf9e1ac  PASS            +1.137     0      +0.090     0         0          686,509
+`Entry bound, short frames`_       1507435  search          \-         \-     \-         \-        \-         \-
 =================================  =======  ==============  =========  =====  =========  ========  =========  ==============
 
 .. _Synthesis and constraints: synthesis.rst
@@ -79,6 +80,7 @@ Run                                Commit   Stage reached   WNS (ns)   TNS    Ho
 .. _Bench carries and entry: bench-exact-entry.rst
 .. _Function sign-off of 1.4.1: function-1.4.1.rst
 .. _Release 1.4.1: release-1.4.1.rst
+.. _Entry bound, short frames: entry-bound-short-frames.rst
 
 The synthesis figure is the netlist's own estimate with ideal clocks and no
 wires. The placement trial's WNS comes from the placed design with ideal
