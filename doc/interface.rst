@@ -381,8 +381,8 @@ Command timing
 
 Without traffic, BUSY of a stream command falls at W+12 and that of a
 CLEAR_STATISTICS at W+6 (see Commands). Under traffic at or below line rate
-a stream command waits at most 41 cycles more for its entry cycle, so its
-BUSY falls by W+52. Software that polls STATUS every 6 cycles can therefore
+a stream command enters at most 41 cycles after the core takes it (N at most
+W+44), so its BUSY falls by W+52. Software that polls STATUS every 6 cycles can therefore
 count on a READ, CLEAR or READ_CLEAR to complete within 62 ``clk`` cycles,
 about 0.6 us, while the analyzer runs at line rate, and can poll counters
 during a test.
@@ -406,7 +406,7 @@ STATUS read while a COMMAND write lands     BUSY as before the write if the read
 AXI read and write together                 served independently; a read of RESULT_* while a command runs returns the old value
 CLEAR_STATISTICS and a counted event        cleared if counted at or before the clear's edge, given under Commands
 command written after an AXI reset          taken at the edge after the command in flight ends, given under Commands
-core reset as a READ or READ_CLEAR ends     the state before the reset if BUSY falls by the next clk edge, else run again after the sweep, given under Resets
+core reset as a command ends                completed if BUSY falls by the next clk edge, else run again after the sweep, given under Resets
 ==========================================  ==================================================================
 
 Resets
@@ -459,17 +459,20 @@ never starts a command that was not written, and never changes the kind or
 stream of a command in flight, whatever its timing against the clock edges.
 
 The same holds for a core reset. It never makes BUSY fall early and never
-loads RESULT_* with a value that the command did not read. A READ or
-READ_CLEAR whose BUSY falls no later than the first ``clk`` edge after the
-core reset is asserted holds the state from before the reset in RESULT_*.
-One that the reset cuts earlier, even after it has ended in the core, is
-taken again at edge 1,026, as a command written during the reset would be,
-and returns the state then. A READ without held entries, for example, ends
-at W+11 and BUSY falls at W+12, so a core reset asserted between W+11 and
-W+12 still lets BUSY fall at W+12 with the state from before the reset, and
-one asserted between W+10 and W+11 makes the READ run again. With one held
-cycle the READ ends at W+12 and BUSY falls at W+14, and a reset asserted
-between W+12 and W+13 still makes it run again.
+loads RESULT_* with a value that the command did not read. A command whose
+BUSY falls no later than the first ``clk`` edge after the core reset is
+asserted has completed, and a READ or READ_CLEAR holds the state from before
+the reset in RESULT_*. One that the reset cuts earlier, even after it has
+ended in the core, is taken again at edge 1,026, as a command written during
+the reset would be, so a READ returns the state then and a CLEAR_STATISTICS
+clears at edge 1,027. A READ without held entries, for example, ends at W+11
+and BUSY falls at W+12, so a core reset asserted between W+11 and W+12 still
+lets BUSY fall at W+12 with the state from before the reset, and one asserted
+between W+10 and W+11 makes the READ run again. With one held cycle the READ
+ends at W+12 and BUSY falls at W+14, and a reset asserted between W+12 and
+W+13 still makes it run again. A CLEAR_STATISTICS taken at W+3 ends at W+4
+and BUSY falls at W+6, so a core reset asserted before W+5 makes it clear at
+edge 1,027.
 
 Neither reset touches the transmit pass-through.
 
